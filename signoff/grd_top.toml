@@ -1,0 +1,15 @@
+include = "signoff/grd_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grd_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv"]
