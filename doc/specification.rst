@@ -277,10 +277,11 @@ the sample captured at edge k + D, where D = PAIR_DELAY (0 to 31). If
 samples, end flag clear) is written to the sample FIFO at edge k + D + 1. If it
 was low, no entry is written for that step.
 
-At edge k_last + D + 1, where k_last is the edge of the last step, one end
+At edge k_last + D + 2, where k_last is the edge of the last step, one end
 entry is always written (end flag set, no sample), whatever ``sample_valid``
-and D are. With STEP_COUNT = 0 the end entry is written at the edge after the
-lead-in's last code. The field ends in the sample domain when the flyback has
+and D are. The edge before it may carry the last step's own entry. With
+STEP_COUNT = 0 the end entry is written at the edge after the lead-in's last
+code. The field ends in the sample domain when the flyback has
 finished and the end entry has been written.
 
 Because pairing is counted in edges of ``sample_clk``, stopping that clock
