@@ -2,13 +2,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the
-requirements and working concrete cases through it: area and pin counts against
-the floorplan, timing budgets across boundaries and corners, the clock and power
+The plan was reviewed before design work by reading it against the requirements
+and working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each fault below was shown with a failing
 case, and the plan was changed as the table says. A second reading of the plan
-found the cases in the second table. The test or run named in the last column
-covers each one; bench runs are named by their ``+test`` argument.
+found the cases in the second table, and the third lists a fault found while
+the design was built. The test or run named in the last column covers each one;
+bench runs are named by their ``+test`` argument.
 
 First review
 ============
@@ -187,3 +188,29 @@ Second review
        the core. After that the drain finishes with all 4,096 beats and
        ``pix_last``.
      - bench ``reset_sample`` (reset during the drain, full frame checked)
+
+Found during design
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - The fix of case 12 left the trajectory generator and the field's
+       handshake on the sample soft reset, which is asynchronous to
+       ``sample_clk``. The generator feeds the clamp register, which that reset
+       does not touch, so a reset released or asserted near an edge could load
+       the clamp with a partly cleared target.
+     - serious
+     - The generator, the start synchronizer and the field-end logic are reset
+       asynchronously by ``rst_n`` alone and cleared synchronously by the soft
+       reset, caught by a three-stage synchronizer that holds a request while
+       ``sample_clk`` is stopped.
+     - the deflection monitor in ``reset_sample``; the crossing check of the
+       sign-off command on the routed top (not yet run)

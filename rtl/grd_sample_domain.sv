@@ -2,6 +2,7 @@ module grd_sample_domain (
     input  logic        sample_clk,
     input  logic        sample_rst_n,
     input  logic        deflect_rst_n,
+    input  logic        generator_clear,
 
     input  logic [63:0] sample_data,
     input  logic        sample_valid,
@@ -32,6 +33,7 @@ module grd_sample_domain (
     input  logic        fifo_write_full
 );
 
+    logic        start_meta;
     logic        start_synced;
     logic        start_seen;
     logic        start;
@@ -77,19 +79,46 @@ module grd_sample_domain (
     logic        flyback_done;
     logic        field_done;
 
+    // Everything that leads to the clamp register, from the start toggle to the field end, is
+    // reset asynchronously by rst_n alone and cleared synchronously by the sample soft reset. An
+    // asynchronous soft reset here could reach the clamp register inside its setup window.
+
     // field start
-    grd_sync u_start_sync (
-        .clk(sample_clk),
-        .rst_n(sample_rst_n),
-        .d(start_toggle),
-        .q(start_synced)
-    );
+    // The synchronizer is cleared with the rest so that a toggle caught before the soft reset
+    // cannot start a field after it.
+    always_ff @(posedge sample_clk or negedge deflect_rst_n) begin
+        if (!deflect_rst_n) begin
+            start_meta <= 1'b0;
+            start_synced <= 1'b0;
+        end else if (generator_clear) begin
+            start_meta <= 1'b0;
+            start_synced <= 1'b0;
+        end else begin
+            start_meta <= start_toggle;
+            start_synced <= start_meta;
+        end
+    end
 
     assign start = idle && start_synced != start_seen;
 
     // the field registers have been stable since before the toggle, so they are taken as they are
-    always_ff @(posedge sample_clk or negedge sample_rst_n) begin
-        if (!sample_rst_n) begin
+    always_ff @(posedge sample_clk or negedge deflect_rst_n) begin
+        if (!deflect_rst_n) begin
+            start_seen <= 1'b0;
+            launch <= 1'b0;
+            traj_mode <= 1'b0;
+            step_count <= '0;
+            pair_delay <= '0;
+            slew_limit <= '0;
+            center_x <= '0;
+            center_y <= '0;
+            amplitude_x <= '0;
+            amplitude_y <= '0;
+            a_start <= '0;
+            a_step <= '0;
+            b_start <= '0;
+            b_step <= '0;
+        end else if (generator_clear) begin
             start_seen <= 1'b0;
             launch <= 1'b0;
             traj_mode <= 1'b0;
@@ -140,7 +169,8 @@ module grd_sample_domain (
     // trajectory and deflection
     grd_trajectory u_trajectory (
         .clk(sample_clk),
-        .rst_n(sample_rst_n),
+        .rst_n(deflect_rst_n),
+        .clear(generator_clear),
         .launch(launch),
         .traj_mode(traj_mode),
         .step_count(step_count),
@@ -187,10 +217,12 @@ module grd_sample_domain (
     );
 
     // pairing
+    // The tags feed the field end and so the start of the next field, and are cleared with the
+    // generator for the same reason.
     grd_position_delay u_position_delay (
         .clk(sample_clk),
-        .rst_n(sample_rst_n),
-        .clear(start),
+        .rst_n(deflect_rst_n),
+        .clear(start || generator_clear),
         .delay(pair_delay),
         .step(step),
         .last_step(last_step),
@@ -210,8 +242,14 @@ module grd_sample_domain (
     // field end
     assign field_done = !idle && (flyback_done || flyback_end) && (end_written || end_pending);
 
-    always_ff @(posedge sample_clk or negedge sample_rst_n) begin
-        if (!sample_rst_n) begin
+    always_ff @(posedge sample_clk or negedge deflect_rst_n) begin
+        if (!deflect_rst_n) begin
+            end_pending <= 1'b0;
+            end_written <= 1'b0;
+            flyback_done <= 1'b0;
+            done_toggle <= 1'b0;
+            idle <= 1'b1;
+        end else if (generator_clear) begin
             end_pending <= 1'b0;
             end_written <= 1'b0;
             flyback_done <= 1'b0;
@@ -239,7 +277,7 @@ module grd_sample_domain (
         end
     end
 
-    // the writes are zero while in reset, so the check needs no disable
+    // full is low while the write side is in reset, so the check needs no disable
     no_write_when_full: assert property (
         @(posedge sample_clk) !(fifo_write_enable && fifo_write_full)
     );

@@ -47,6 +47,7 @@ module grd_top #(
     logic        ctrl_rst_n;
     logic        sample_rst_n;
     logic        deflect_rst_n;
+    logic        sample_clear;
     logic        sample_core_rst_n;
     logic        pixel_rst_n;
     logic        pixel_core_rst_n;
@@ -208,6 +209,16 @@ module grd_top #(
         .rst_n_out   (deflect_rst_n)
     );
 
+    // The generator is cleared synchronously by the sample soft reset instead, because it feeds
+    // the clamp register, which the soft reset leaves running.
+    grd_pulse_sync u_sample_clear_sync (
+        .clk       (sample_clk),
+        .rst_n     (deflect_rst_n),
+        .request   (soft_reset_sample),
+        .scan_mode (scan_mode),
+        .caught    (sample_clear)
+    );
+
     grd_reset_sync u_sample_core_reset_sync (
         .clk         (core_clk),
         .async_rst_n (sample_reset_in_n),
@@ -233,12 +244,14 @@ module grd_top #(
     );
 
     // Each of these is high once its domain is out of reset, and is read by
-    // the core through a synchronizer instead of the reset net itself.
+    // the core through a synchronizer instead of the reset net itself. The
+    // sample side also waits for the end of the generator's clear, since the
+    // two synchronizers release one edge apart.
     always_ff @(posedge sample_clk or negedge sample_rst_n) begin
         if (!sample_rst_n) begin
             sample_alive <= 1'b0;
         end else begin
-            sample_alive <= 1'b1;
+            sample_alive <= !sample_clear;
         end
     end
 
@@ -302,6 +315,7 @@ module grd_top #(
         .sample_clk        (sample_clk),
         .sample_rst_n      (sample_rst_n),
         .deflect_rst_n     (deflect_rst_n),
+        .generator_clear   (sample_clear),
         .sample_data       (sample_data),
         .sample_valid      (sample_valid),
         .deflect_x         (deflect_x),

@@ -1,6 +1,7 @@
 module grd_trajectory (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        clear,
     input  logic        launch,
 
     input  logic        traj_mode,
@@ -32,6 +33,9 @@ module grd_trajectory (
         PHASE_FLYBACK
     } phase_t;
 
+    localparam int CORDIC_STAGE_ITERATIONS = 7;
+    localparam int CORDIC_STAGES = 14 / CORDIC_STAGE_ITERATIONS;
+
     phase_t      phase;
     logic [19:0] steps_left;
     logic [15:0] first_x;
@@ -47,6 +51,7 @@ module grd_trajectory (
     logic [15:0] magnitude_x;
     logic [15:0] magnitude_y;
     logic [15:0] angle_y;
+    logic [CORDIC_STAGES-1:0] in_flight;
     logic        rotated_valid_x;
     logic        rotated_valid_y;
     logic signed [16:0] offset_x;
@@ -80,6 +85,10 @@ module grd_trajectory (
             accumulator_a <= '0;
             accumulator_b <= '0;
             issue_left <= '0;
+        end else if (clear) begin
+            accumulator_a <= '0;
+            accumulator_b <= '0;
+            issue_left <= '0;
         end else if (launch) begin
             accumulator_a <= a_start;
             accumulator_b <= b_start;
@@ -96,7 +105,9 @@ module grd_trajectory (
     assign magnitude_y = traj_mode ? {1'b0, amplitude_y} : accumulator_b[23:8];
     assign angle_y = traj_mode ? accumulator_b[23:8] : accumulator_a[23:8];
 
-    grd_cordic u_cordic_x (
+    grd_cordic #(
+        .STAGE_ITERATIONS(CORDIC_STAGE_ITERATIONS)
+    ) u_cordic_x (
         .clk(clk),
         .rst_n(rst_n),
         .enable(advance),
@@ -108,7 +119,9 @@ module grd_trajectory (
         .out_y(unused_sine_x)
     );
 
-    grd_cordic u_cordic_y (
+    grd_cordic #(
+        .STAGE_ITERATIONS(CORDIC_STAGE_ITERATIONS)
+    ) u_cordic_y (
         .clk(clk),
         .rst_n(rst_n),
         .enable(advance),
@@ -120,13 +133,25 @@ module grd_trajectory (
         .out_y(offset_y)
     );
 
+    // The CORDIC valid bits have no synchronous clear, so a clear can leave a stale target in the
+    // CORDIC. It is masked by this count of issues in flight, which the clear empties.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            in_flight <= '0;
+            target_valid <= 1'b0;
+        end else if (clear) begin
+            in_flight <= '0;
             target_valid <= 1'b0;
         end else if (advance) begin
-            target_valid <= rotated_valid_x && rotated_valid_y;
+            in_flight <= CORDIC_STAGES'({in_flight, issue});
+            target_valid <= in_flight[CORDIC_STAGES-1] && rotated_valid_x && rotated_valid_y;
         end
     end
+
+    // the count is zero in reset, so the check needs no disable
+    issue_count_matches_cordic: assert property (
+        @(posedge clk) in_flight[CORDIC_STAGES-1] |-> rotated_valid_x && rotated_valid_y
+    );
 
     always_ff @(posedge clk) begin
         if (advance) begin
@@ -146,6 +171,11 @@ module grd_trajectory (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            phase <= PHASE_IDLE;
+            steps_left <= '0;
+            first_x <= '0;
+            first_y <= '0;
+        end else if (clear) begin
             phase <= PHASE_IDLE;
             steps_left <= '0;
             first_x <= '0;
