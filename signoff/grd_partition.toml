@@ -13,3 +13,18 @@ sdc = ["constraints/grd_partition.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 model = ["tb/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv"]
+
+# boundary budgets, registered on both sides of the partition edge
+[[timing.port]]
+name = "*"
+input_ns = [0.5, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "mean"
+
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops and the chain are inserted by the flow after synthesis"

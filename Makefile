@@ -1,0 +1,32 @@
+# Peppermint-GRD build, test and sign-off
+#
+# build/ holds every result; it may be a link to a cache folder.
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF ?= signoff
+BUILD := build
+
+-include flow/flow.mk
+-include flow/top.mk
+-include tb/bench.mk
+
+.PHONY: ci lint bench mutants early signoff model clean
+
+# checks run on every landing
+ci:
+	bash scripts/ci_checks.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-TIMESCALEMOD --top-module grd_top rtl/*.sv \
+	  tb/stubs/lint.vlt tb/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv $(wildcard tb/stubs/*.sv)
+
+bench:
+	$(SIGNOFF) run signoff/grd_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run signoff/grd_top.toml --only mutants --out $(BUILD)/signoff/mutants
+
+clean:
+	rm -rf $(BUILD)/*

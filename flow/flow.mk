@@ -1,0 +1,110 @@
+FLOW_HOME ?= /opt/orfs/flow
+PARTITION_CONFIG = $(CURDIR)/flow/grd_partition/config.mk
+PARTITION_WORK ?= build/grd_partition
+PARTITION_RTL ?= $(shell python3 -c 'import json; print(*json.load(open("designs/grd_partition.json"))["files"])')
+PARTITION_SDC = constraints/grd_partition.func.sdc constraints/grd_partition.shift.sdc
+PARTITION_RESULTS = $(PARTITION_WORK)/results/ihp-sg13g2/grd_partition/base
+PARTITION_STAMPS = $(PARTITION_WORK)/stamps
+SCRIPTS = flow/scripts
+
+ORFS_PARTITION = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PARTITION_CONFIG) \
+                 WORK_HOME=$(abspath $(PARTITION_WORK)) VERILOG_FILES="$(abspath $(PARTITION_RTL))"
+STAGE = $(SCRIPTS)/stage.sh
+OPENROAD = openroad -no_init -exit -threads 4
+
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-finish \
+        partition-views-cts partition-views partition-picture partition-check-floorplan partition-check-floorplan-cases \
+        partition-check-placed partition-early
+
+# stages
+# A stage reruns when the content of its inputs or of the stage before it changes.
+partition-synth:
+	$(STAGE) $(PARTITION_STAMPS)/synth $(PARTITION_RESULTS)/1_synth.odb \
+	  -- $(PARTITION_RTL) $(PARTITION_SDC) $(PARTITION_CONFIG) \
+	  -- $(ORFS_PARTITION) do-yosys-canonicalize do-yosys do-1_synth
+
+partition-floorplan: partition-synth
+	$(STAGE) $(PARTITION_STAMPS)/floorplan $(PARTITION_RESULTS)/2_floorplan.odb \
+	  -- $(PARTITION_STAMPS)/synth $(PARTITION_CONFIG) $(SCRIPTS)/partition_floorplan.tcl \
+	     $(SCRIPTS)/partition_pins.tcl $(SCRIPTS)/partition_pdn.tcl $(SCRIPTS)/scan_replace.tcl \
+	     $(SCRIPTS)/make_tracks.tcl $(SCRIPTS)/fastroute.tcl \
+	  -- $(ORFS_PARTITION) do-floorplan
+
+partition-place: partition-floorplan
+	$(STAGE) $(PARTITION_STAMPS)/place $(PARTITION_RESULTS)/3_place.odb \
+	  -- $(PARTITION_STAMPS)/floorplan $(PARTITION_CONFIG) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/place_repair.tcl \
+	  -- $(ORFS_PARTITION) do-place
+
+partition-cts: partition-place
+	$(STAGE) $(PARTITION_STAMPS)/cts $(PARTITION_RESULTS)/4_cts.odb \
+	  -- $(PARTITION_STAMPS)/place $(PARTITION_CONFIG) $(PARTITION_SDC) $(SCRIPTS)/post_cts.tcl \
+	  -- $(ORFS_PARTITION) do-cts
+
+partition-route: partition-cts
+	$(STAGE) $(PARTITION_STAMPS)/route $(PARTITION_RESULTS)/5_route.odb \
+	  -- $(PARTITION_STAMPS)/cts $(PARTITION_CONFIG) \
+	  -- $(ORFS_PARTITION) do-route
+
+partition-finish: partition-route
+	$(STAGE) $(PARTITION_STAMPS)/finish $(PARTITION_RESULTS)/6_final.odb \
+	  -- $(PARTITION_STAMPS)/route $(PARTITION_CONFIG) \
+	  -- $(ORFS_PARTITION) do-finish
+
+# timing views and abstract
+# One session per corner: with several corners loaded, the fast view takes the slow clock-to-output.
+# The views from the clock tree let the top be placed before the partition is routed.
+PARTITION_VIEWS = $(PARTITION_WORK)/views
+VIEW_FILES = $(foreach corner,fast typ slow,grd_partition_$(corner).lib) grd_partition.lef
+partition_views = $(foreach corner,fast typ slow,$(ORFS_PARTITION) run RUN_SCRIPT=$(abspath $(SCRIPTS)/partition_views.tcl) \
+	  RUN_LOG_NAME_STEM=views_$(1)_$(corner) CORNERS=$(corner) TIMING_VIEW=1 \
+	  VIEW_ODB=$(abspath $(PARTITION_RESULTS)/$(2).odb) VIEW_SDC=$(CURDIR)/constraints/grd_partition.func.sdc \
+	  VIEW_DIR=$(abspath $(PARTITION_VIEWS)/$(1)) $(3) &&) true
+
+partition-views-cts: partition-cts
+	mkdir -p $(PARTITION_VIEWS)/cts
+	$(STAGE) $(PARTITION_STAMPS)/views_cts $(addprefix $(PARTITION_VIEWS)/cts/,$(VIEW_FILES)) \
+	  -- $(PARTITION_STAMPS)/cts constraints/grd_partition.func.sdc $(SCRIPTS)/partition_views.tcl \
+	  -- bash -c '$(call partition_views,cts,4_cts,)'
+
+partition-views: partition-finish
+	mkdir -p $(PARTITION_VIEWS)/final
+	$(STAGE) $(PARTITION_STAMPS)/views_final $(addprefix $(PARTITION_VIEWS)/final/,$(VIEW_FILES)) \
+	  -- $(PARTITION_STAMPS)/finish constraints/grd_partition.func.sdc $(SCRIPTS)/partition_views.tcl \
+	  -- bash -c '$(call partition_views,final,6_final,VIEW_SPEF=$(abspath $(PARTITION_RESULTS)/6_final.spef))'
+
+# placed layout picture
+partition-picture: partition-place
+	$(STAGE) $(PARTITION_STAMPS)/picture $(PARTITION_WORK)/grd_partition_placed.png \
+	  -- $(PARTITION_STAMPS)/place $(SCRIPTS)/layout_picture.py \
+	  -- $(SCRIPTS)/layout_picture.sh $(PARTITION_RESULTS)/3_place.odb $(PARTITION_WORK)/grd_partition_placed.png
+
+# checks
+partition-check-floorplan: partition-place
+	CHECK_ODB=$(PARTITION_RESULTS)/3_place.odb CHECK_SETTINGS=$(PARTITION_CONFIG) \
+	  $(OPENROAD) $(SCRIPTS)/check_floorplan.tcl
+
+# Each case is a copy of the settings with one planned value broken, and its first line names the
+# message that the check must give.
+partition-check-floorplan-cases: partition-place
+	@for case in tests/cases/grd_partition_wrong_*.mk; do \
+	  log=$(PARTITION_WORK)/$$(basename $$case .mk).log; \
+	  expected=$$(sed -n 's/^# check_floorplan rejects: //p' $$case); \
+	  if CHECK_ODB=$(PARTITION_RESULTS)/3_place.odb CHECK_SETTINGS=$$case $(OPENROAD) $(SCRIPTS)/check_floorplan.tcl >$$log 2>&1; then \
+	    echo "FAIL: check_floorplan accepted $$case"; exit 1; \
+	  elif [ -z "$$expected" ] || ! grep -qF "FLOORPLAN-CHECK: $$expected" $$log; then \
+	    echo "FAIL: check_floorplan rejected $$case without the message '$$expected' (see $$log)"; exit 1; \
+	  else \
+	    echo "rejected as expected: $$case"; grep "FLOORPLAN-CHECK" $$log; \
+	  fi; \
+	done
+
+# once for each mode's SDC, with the flow's corners and libraries
+partition-check-placed: partition-place
+	@for sdc in $(PARTITION_SDC); do \
+	  $(ORFS_PARTITION) run RUN_SCRIPT=$(abspath $(SCRIPTS)/check_placed.tcl) \
+	    RUN_LOG_NAME_STEM=check_placed_$$(basename $$sdc .sdc) \
+	    CHECK_ODB=$(abspath $(PARTITION_RESULTS)/3_place.odb) CHECK_SDC=$(CURDIR)/$$sdc || exit 1; \
+	done
+
+partition-early: partition-place
+	signoff run signoff/grd_partition.toml --early $(PARTITION_RESULTS)/3_place.odb --out $(PARTITION_WORK)/early

@@ -1,0 +1,74 @@
+export DESIGN_NAME = grd_top
+export DESIGN_NICKNAME = grd_top
+export PLATFORM = ihp-sg13g2
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_SCRIPTS = $(TOP_ROOT)/flow/scripts
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# the partition's views from its own flow, one Liberty per corner
+PARTITION_ABSTRACT ?= $(TOP_ROOT)/build/grd_partition/views/final
+PARTITION_GDS ?= $(TOP_ROOT)/build/grd_partition/results/ihp-sg13g2/grd_partition/base/6_final.gds
+
+# synthesis
+# The partition is a macro here, so its own module stays out of the sources and its Liberty view
+# stands in for it. Read by slang, its RTL would come in as a black box with the generate index as
+# a parameter, which the Liberty cell does not have.
+export VERILOG_FILES ?= $(filter-out %/grd_partition.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(TOP_ROOT)/constraints/grd_top.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = grd_partition
+export SYNTH_HIER_SEPARATOR = /
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+export REMOVE_ABC_BUFFERS = 1
+export SCAN_ENABLE_FREE = 1
+
+# corners and macro views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
+                        $(PARTITION_ABSTRACT)/grd_partition_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib \
+                        $(PARTITION_ABSTRACT)/grd_partition_fast.lib
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
+                         $(PARTITION_ABSTRACT)/grd_partition_slow.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef \
+                         $(PARTITION_ABSTRACT)/grd_partition.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds \
+                        $(PARTITION_GDS)
+
+# floorplan
+# four partitions of 1,311 um, three channels of 30 um and a 25 um ring margin; height is half the width
+export DIE_AREA = 0 0 5384 2692
+export CORE_AREA = 24.96 26.46 5359.68 2664.9
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_SCRIPTS)/top_pin_cells.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+export MAKE_TRACKS = $(TOP_SCRIPTS)/top_make_tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+
+# run
+export OR_SEED = 7
+export NUM_CORES = 4

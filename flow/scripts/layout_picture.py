@@ -1,0 +1,27 @@
+import os
+import pya
+
+# inputs from klayout -rd: tech (.lyt), layers (.lyp), lefs (space separated), def_file, out
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+config = options.lefdef_config
+config.map_file = os.path.join(os.path.dirname(tech), os.path.basename(config.map_file))
+config.lef_files = lefs.split()
+config.read_lef_with_def = False
+config.macro_resolution_mode = 1
+config.produce_cell_outlines = True
+config.produce_labels = False
+config.produce_lef_labels = False
+config.produce_blockages = True
+config.produce_placement_blockages = True
+options.lefdef_config = config
+
+view = pya.LayoutView()
+view.load_layout(def_file, options, technology.name)
+view.load_layer_props(layers)
+view.set_config('text-visible', 'false')
+view.set_config('ghost-cells-visible', 'false')
+view.max_hier()
+view.zoom_fit()
+view.save_image(out, 1600, 2400)

@@ -1,0 +1,20 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_ODB)
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# parasitics of the stage
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+# The model carries the partition's own insertion delay, and the top adds its tree to the pin.
+set_clock_latency -source 0 [all_clocks]
+foreach corner $::env(CORNERS) {
+  write_timing_model -scene $corner $::env(VIEW_DIR)/grd_partition_$corner.lib
+}
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/grd_partition.lef

@@ -1,0 +1,53 @@
+FLOW_HOME ?= /opt/orfs/flow
+TOP_CONFIG = $(CURDIR)/flow/grd_top/config.mk
+TOP_WORK ?= build/grd_top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/grd_top/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_RTL = $(filter-out rtl/grd_partition.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC = constraints/grd_top.func.sdc constraints/grd_top.shift.sdc
+TOP_SCRIPTS = flow/scripts
+
+# the partition's views, from its clock tree until it is routed
+TOP_VIEWS ?= cts
+TOP_PARTITION = build/grd_partition/views/$(TOP_VIEWS)
+TOP_ABSTRACT = $(TOP_PARTITION)/grd_partition.lef $(TOP_PARTITION)/grd_partition_slow.lib \
+               $(TOP_PARTITION)/grd_partition_fast.lib
+
+ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_WORK)) \
+           PARTITION_ABSTRACT=$(abspath $(TOP_PARTITION))
+TOP_STAGE = $(TOP_SCRIPTS)/stage.sh
+
+.PHONY: top-synth top-floorplan top-place top-early
+
+# stages
+# A stage reruns when the content of its inputs or of the stage before it changes.
+top-synth: partition-views$(if $(filter cts,$(TOP_VIEWS)),-cts)
+	$(TOP_STAGE) $(TOP_STAMPS)/synth $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/synth.v \
+	  -- $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ABSTRACT) $(TOP_SCRIPTS)/top_netlist.tcl \
+	  -- bash -c '$(ORFS_TOP) do-yosys-canonicalize do-yosys do-1_synth && \
+	     $(ORFS_TOP) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_netlist.tcl) RUN_LOG_NAME_STEM=top_netlist \
+	       NETLIST_OUT=$(abspath $(TOP_WORK)/synth.v)'
+
+top-floorplan: top-synth
+	$(TOP_STAGE) $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/2_floorplan.odb \
+	  -- $(TOP_STAMPS)/synth $(TOP_CONFIG) $(TOP_SCRIPTS)/top_scan_replace.tcl \
+	     $(TOP_SCRIPTS)/top_floorplan.tcl $(TOP_SCRIPTS)/top_pin_cells.tcl $(TOP_SCRIPTS)/top_pdn.tcl \
+	     $(TOP_SCRIPTS)/top_make_tracks.tcl \
+	  -- $(ORFS_TOP) do-floorplan
+
+top-place: top-floorplan
+	$(TOP_STAGE) $(TOP_STAMPS)/place $(TOP_WORK)/placed.odb $(TOP_WORK)/grd_top_placed.png \
+	  -- $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/top_scan_stitch.tcl \
+	     $(TOP_SCRIPTS)/top_pins.tcl $(TOP_SCRIPTS)/top_place_repair.tcl $(TOP_SCRIPTS)/top_report.tcl \
+	  -- bash -c '$(ORFS_TOP) do-place && cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb && \
+	     for sdc in $(TOP_SDC); do \
+	       $(ORFS_TOP) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_report.tcl) \
+	         RUN_LOG_NAME_STEM=top_report_$$(basename $$sdc .sdc) REPORT_ODB=$(abspath $(TOP_WORK)/placed.odb) \
+	         REPORT_SDC=$(CURDIR)/$$sdc REPORT_DIR=$(abspath $(TOP_WORK)) \
+	         $$([ $$sdc = constraints/grd_top.func.sdc ] && echo REPORT_PICTURE=$(abspath $(TOP_WORK)/grd_top_placed.png)) \
+	         || exit 1; \
+	     done'
+
+# constraints and taps on the placed layout
+top-early: top-place
+	signoff run signoff/grd_top.toml --early $(TOP_WORK)/placed.odb --out $(TOP_WORK)/early

@@ -1,0 +1,50 @@
+#!/bin/bash
+# every check of a landing, each counted, then one summary line
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+run() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" >"$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name (last lines of $out/$name.log)"
+    tail -n 25 "$out/$name.log"
+  fi
+}
+
+# generated cases
+run cases python3 model/make_cases.py --check
+
+# function at both levels
+run top_function signoff run signoff/grd_top.toml --only lock,design,bench,mutants --out "$out/top_function"
+run partition_function signoff run signoff/grd_partition.toml --only lock,design,bench --out "$out/partition_function"
+
+# partition through global placement, with its own checks
+run partition_place make partition-place
+run partition_placed make partition-check-placed
+run partition_floorplan make partition-check-floorplan
+run partition_floorplan_cases make partition-check-floorplan-cases
+
+# constraints of both levels before routing
+run partition_early signoff run signoff/grd_partition.toml --early build/grd_partition/results/ihp-sg13g2/grd_partition/base/3_place.odb --out "$out/partition_early"
+run top_place make top-place
+run top_early signoff run signoff/grd_top.toml --early build/grd_top/placed.odb --out "$out/top_early"
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
