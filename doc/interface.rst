@@ -182,7 +182,9 @@ Registers
 =========
 
 Addresses are byte addresses of 32-bit words. Bits not listed read as zero and
-ignore writes.
+ignore writes. Each kernel table has ``KERNEL_PHASES`` words, 8 in this design,
+so KERNEL_X ends at 0x41C and KERNEL_Y at 0x51C. The words from 0x420 to 0x4FC
+and from 0x520 to 0x5FC are not in the map.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +197,8 @@ ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x4752_1001
-     - [31:16] 0x4752, [15:8] ``KERNEL_PHASES``, [7:0] version 1
+     - 0x4752_0801
+     - [31:16] 0x4752, [15:8] ``KERNEL_PHASES`` (8), [7:0] version 1
    * - 0x004
      - CONTROL
      - WO
@@ -281,7 +283,7 @@ ignore writes.
      - KERNEL_X[k]
      - RW
      - 0
-     - taps 0 to 3 of phase k in bytes 0 to 3, for k < ``KERNEL_PHASES``
+     - taps 0 to 3 of phase k in bytes 0 to 3, for k = 0 to 7
    * - 0x500 + 4k
      - KERNEL_Y[k]
      - RW

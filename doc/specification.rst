@@ -144,7 +144,8 @@ Number formats
    * - fraction
      - code bits [9:0]
    * - kernel phase
-     - ``(fraction * KERNEL_PHASES) >> 10``, 0 to ``KERNEL_PHASES - 1``
+     - ``(fraction * KERNEL_PHASES) >> 10``, 0 to ``KERNEL_PHASES - 1``, which
+       is 0 to 7 in 3 bits
    * - kernel tap
      - 8 bits unsigned, 255 is full weight
    * - 2-D weight
@@ -318,7 +319,9 @@ row. A pixel (row, col) lives in bank ``col mod 4`` at address ``row * 16 +
 col / 4``.
 
 The kernel tables hold ``KERNEL_PHASES`` words of four 8-bit taps for each
-axis. ``KERNEL_PHASES`` is a parameter of ``grd_top`` (8 to 24) and is 16.
+axis. ``KERNEL_PHASES`` is a parameter of ``grd_top`` (8 to 24) and is 8. Each
+phase then covers 128 codes of the fraction, an eighth of a pixel, and each
+table holds 8 words or 256 bits, 512 bits for the two.
 Kernel table writes are refused with SLVERR while a field is active, from the
 start until its end entry has left the kernel unit.
 
@@ -423,14 +426,15 @@ for each FIFO entry, takes one for each pixel issued and gets one back for each
 entry that the pixel side reads, through the read pointer synchronized into the
 core domain. A pixel in flight therefore always has a FIFO entry.
 
-The drain latency from issue to FIFO write is 24 core cycles (weight read 4,
-reciprocal 10, partition 10 including its edge registers). A credit returns
-after that, plus at most 3 pixel cycles for the write pointer to reach the pixel
-side and be read, plus 3 core cycles for the read pointer to come back::
+The drain latency from issue to FIFO write is 23 core cycles (issue, weight
+read and reciprocal 12, partition 10 including its edge registers, FIFO write
+1). A credit returns after that, plus at most 3 pixel cycles for the
+write pointer to reach the pixel side and be read, plus 3 core cycles for the
+read pointer to come back::
 
-    24 * 10 + 3 * 13.333 + 3 * 10 = 310 ns
+    23 * 10 + 3 * 13.333 + 3 * 10 = 300 ns
 
-In 310 ns the pixel port takes 310 / 13.333 = 23.3 beats at 75 MHz, fewer than
+In 300 ns the pixel port takes 300 / 13.333 = 22.5 beats at 75 MHz, fewer than
 the 32 credits, so the drain never holds back a pixel port that takes a beat
 every cycle. A field then takes 4,096 pixel cycles, 54.6 us.
 

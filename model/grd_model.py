@@ -8,7 +8,7 @@ reciprocal and the normalized beats.  Running the file executes its self-tests.
 from dataclasses import dataclass, field
 import math
 
-KERNEL_PHASES = 16
+KERNEL_PHASES = 8
 SIDE = 64
 PIXELS = SIDE * SIDE
 SUM_MAX = 0xFFFF_FFFF

@@ -1,5 +1,5 @@
 module grd_kernel #(
-    parameter int KERNEL_PHASES = 16
+    parameter int KERNEL_PHASES = 8
 ) (
     input  logic                       clk,
     input  logic                       rst_n,

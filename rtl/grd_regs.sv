@@ -1,5 +1,5 @@
 module grd_regs #(
-    parameter int KERNEL_PHASES = 16
+    parameter int KERNEL_PHASES = 8
 ) (
     input  logic                       ctrl_clk,
     input  logic                       ctrl_rst_n,

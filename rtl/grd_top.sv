@@ -1,5 +1,5 @@
 module grd_top #(
-    parameter int KERNEL_PHASES = 16
+    parameter int KERNEL_PHASES = 8
 ) (
     input  logic        core_clk,
     input  logic        rst_n,

@@ -2,7 +2,7 @@
 
 module grd_top_tb;
 
-  localparam int RECORD_WORDS = 64;
+  localparam int KERNEL_PHASES = 8;
   localparam int MAX_RECORDS = 16;
   localparam int MAX_CODES = 16384;
   localparam int MAX_IMAGES = 10;
@@ -22,6 +22,9 @@ module grd_top_tb;
   localparam logic [11:0] REG_STEP_COUNT = 12'h024;
   localparam logic [11:0] REG_KERNEL_X = 12'h400;
   localparam logic [11:0] REG_KERNEL_Y = 12'h500;
+  localparam logic [11:0] KERNEL_LAST = 12'(4 * (KERNEL_PHASES - 1));
+  localparam logic [11:0] KERNEL_END = 12'(4 * KERNEL_PHASES);
+  localparam logic [31:0] ID_VALUE = {16'h4752, 8'(KERNEL_PHASES), 8'h01};
 
   // record words
   localparam int W_STEPS = 1;
@@ -37,8 +40,10 @@ module grd_top_tb;
   localparam int W_START_KNOWN = 18;
   localparam int W_SATURATION = 19;
   localparam int W_SAMPLE_PERIOD = 21;
+  localparam int W_KERNEL_PHASES = 23;
   localparam int W_KERNEL_X = 32;
-  localparam int W_KERNEL_Y = 48;
+  localparam int W_KERNEL_Y = W_KERNEL_X + KERNEL_PHASES;
+  localparam int RECORD_WORDS = W_KERNEL_Y + KERNEL_PHASES;
 
   // lane expectations
   localparam int LANE_EITHER = 0;
@@ -460,13 +465,13 @@ module grd_top_tb;
   // which the slave must ignore while the valids are low.
   function automatic logic [11:0] idle_address();
     int unsigned pick;
-    pick = random_below(48);
+    pick = random_below(16 + 2 * KERNEL_PHASES);
     if (pick < 16) begin
       return 12'h004 + 12'(4 * pick);
-    end else if (pick < 32) begin
+    end else if (pick < 16 + KERNEL_PHASES) begin
       return REG_KERNEL_X + 12'(4 * (pick - 16));
     end
-    return REG_KERNEL_Y + 12'(4 * (pick - 32));
+    return REG_KERNEL_Y + 12'(4 * (pick - 16 - KERNEL_PHASES));
   endfunction
 
   task automatic idle_write_lines();
@@ -600,15 +605,15 @@ module grd_top_tb;
   endtask
 
   // register shadows
-  logic [31:0] kernel_x_loaded [0:15];
-  logic [31:0] kernel_y_loaded [0:15];
+  logic [31:0] kernel_x_loaded [0:KERNEL_PHASES-1];
+  logic [31:0] kernel_y_loaded [0:KERNEL_PHASES-1];
   bit          kernels_known = 1'b0;
   logic [3:0]  part_enable = 4'hF;
   int          fields_done = 0;
 
   // registers after rst_n
   task automatic forget_registers();
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < KERNEL_PHASES; k++) begin
       kernel_x_loaded[k] = '0;
       kernel_y_loaded[k] = '0;
     end
@@ -625,7 +630,7 @@ module grd_top_tb;
   endtask
 
   task automatic program_kernels(input int index);
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < KERNEL_PHASES; k++) begin
       if (!kernels_known || kernel_x_loaded[k] != rec(index, W_KERNEL_X + k)) begin
         write_reg(REG_KERNEL_X + 12'(4 * k), rec(index, W_KERNEL_X + k));
         kernel_x_loaded[k] = rec(index, W_KERNEL_X + k);
@@ -1033,13 +1038,13 @@ module grd_top_tb;
 
   task automatic test_reset_rst_n();
     power_up();
-    expect_reg(REG_ID, 32'h4752_1001, "first access after rst_n");
+    expect_reg(REG_ID, ID_VALUE, "first access after rst_n");
     program_field(0);
     start_field(0);
     wait_steps(150, 100000.0);
     cut_allowed = 1'b1;
     pulse_rst_n(300.0);
-    expect_reg(REG_ID, 32'h4752_1001, "first access after rst_n mid-field");
+    expect_reg(REG_ID, ID_VALUE, "first access after rst_n mid-field");
     expect_reg(REG_FIELD_STATUS, 32'h0, "FIELD_STATUS after rst_n");
     expect_reg(REG_PART_ENABLE, 32'hF, "PART_ENABLE after rst_n");
     expect_reg(REG_STEP_COUNT, 32'h0, "STEP_COUNT after rst_n");
@@ -1247,12 +1252,12 @@ module grd_top_tb;
     if (response != SLVERR) begin
       fail($sformatf("kernel write during a field: response %0d", response));
     end
-    axi_write_raw(REG_KERNEL_Y + 12'h24, 32'h5A5A_5A5A, 4'hF, response);
+    axi_write_raw(REG_KERNEL_Y + KERNEL_LAST, 32'h5A5A_5A5A, 4'hF, response);
     if (response != SLVERR) begin
       fail($sformatf("kernel write during a field: response %0d", response));
     end
     expect_reg(REG_KERNEL_X + 12'h0C, rec(4, W_KERNEL_X + 3), "refused kernel write");
-    expect_reg(REG_KERNEL_Y + 12'h24, rec(4, W_KERNEL_Y + 9), "refused kernel write");
+    expect_reg(REG_KERNEL_Y + KERNEL_LAST, rec(4, W_KERNEL_Y + KERNEL_PHASES - 1), "refused kernel write");
     expect_reg(REG_STEP_COUNT, rec(5, W_STEPS), "STEP_COUNT written during a field");
     wait_field(status, 200000.0);
     check_field(4, status, all_valid);
@@ -1268,15 +1273,15 @@ module grd_top_tb;
     logic [31:0] status;
     logic [31:0] data;
     logic [1:0] response;
-    logic [11:0] unmapped [12] = '{12'h018, 12'h01C, 12'h048, 12'h04C, 12'h100, 12'h3FC, 12'h440, 12'h4FC,
-                                   12'h540, 12'h5FC, 12'h600, 12'hFFC};
+    logic [11:0] unmapped [14] = '{12'h018, 12'h01C, 12'h048, 12'h04C, 12'h100, 12'h3FC, REG_KERNEL_X + KERNEL_END,
+                                   12'h440, 12'h4FC, REG_KERNEL_Y + KERNEL_END, 12'h540, 12'h5FC, 12'h600, 12'hFFC};
     logic [31:0] masks [10] = '{32'h1, 32'hF_FFFF, 32'h1F, 32'hFFFF, 32'hFFFF_FFFF, 32'h7FFF_7FFF, 32'hFF_FFFF,
                                 32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF};
     int started;
     power_up();
 
     // reset values
-    expect_reg(REG_ID, 32'h4752_1001, "ID");
+    expect_reg(REG_ID, ID_VALUE, "ID");
     expect_reg(REG_CONTROL, 32'h0, "CONTROL");
     expect_reg(REG_FIELD_STATUS, 32'h0, "FIELD_STATUS");
     expect_reg(REG_PART_ENABLE, 32'hF, "PART_ENABLE");
@@ -1284,7 +1289,7 @@ module grd_top_tb;
     for (int k = 0; k < 10; k++) begin
       expect_reg(REG_TRAJ_MODE + 12'(4 * k), 32'h0, "trajectory reset value");
     end
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < KERNEL_PHASES; k++) begin
       expect_reg(REG_KERNEL_X + 12'(4 * k), 32'h0, "KERNEL_X reset value");
       expect_reg(REG_KERNEL_Y + 12'(4 * k), 32'h0, "KERNEL_Y reset value");
     end
@@ -1297,8 +1302,8 @@ module grd_top_tb;
       write_reg(REG_TRAJ_MODE + 12'(4 * k), 32'h0);
       expect_reg(REG_TRAJ_MODE + 12'(4 * k), 32'h0, "all zeros");
     end
-    write_reg(REG_KERNEL_Y + 12'h3C, 32'hFFFF_FFFF);
-    expect_reg(REG_KERNEL_Y + 12'h3C, 32'hFFFF_FFFF, "KERNEL_Y[15] all ones");
+    write_reg(REG_KERNEL_Y + KERNEL_LAST, 32'hFFFF_FFFF);
+    expect_reg(REG_KERNEL_Y + KERNEL_LAST, 32'hFFFF_FFFF, "last KERNEL_Y word all ones");
     write_reg(REG_PART_ENABLE, 32'hFFFF_FFF0);
     expect_reg(REG_PART_ENABLE, 32'h0, "PART_ENABLE cleared");
     write_reg(REG_PART_ENABLE, 32'hFFFF_FFFF);
@@ -1324,7 +1329,7 @@ module grd_top_tb;
     expect_reg(12'h02C, 32'h0, "SLEW_LIMIT after no strobe");
 
     // unmapped addresses and read-only registers
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < $size(unmapped); k++) begin
       axi_read_raw(unmapped[k], data, response);
       if (response != SLVERR || data != 32'h0) begin
         fail($sformatf("read of unmapped %03x: response %0d data %08x", unmapped[k], response, data));
@@ -1337,11 +1342,13 @@ module grd_top_tb;
     write_reg_any(REG_ID, 32'h0);
     write_reg_any(REG_STATUS, 32'hFFFF_FFFF);
     write_reg_any(REG_FIELD_STATUS, 32'hFFFF_FFFF);
-    expect_reg(REG_ID, 32'h4752_1001, "ID after a write");
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
     expect_reg(REG_FIELD_STATUS, 32'h0, "FIELD_STATUS after a write");
     expect_reg(12'h030, 32'h55BB_77DD, "CENTER after unmapped writes");
     expect_reg(REG_KERNEL_X + 12'h14, 32'h0000_2200, "KERNEL_X[5] after unmapped writes");
-    expect_reg(REG_KERNEL_Y + 12'h3C, 32'hFFFF_FFFF, "KERNEL_Y[15] after unmapped writes");
+    expect_reg(REG_KERNEL_Y + KERNEL_LAST, 32'hFFFF_FFFF, "last KERNEL_Y word after unmapped writes");
+    expect_reg(REG_KERNEL_X, 32'h0, "KERNEL_X[0] after unmapped writes");
+    expect_reg(REG_KERNEL_Y, 32'h0, "KERNEL_Y[0] after unmapped writes");
     expect_reg(REG_PART_ENABLE, 32'hF, "PART_ENABLE after unmapped writes");
     wait_idle_status(4'hF);
 
@@ -1569,6 +1576,12 @@ module grd_top_tb;
     $readmemh({"tests/cases/", test_name, "_images.hex"}, images);
     if (rec(0, W_CODE_COUNT) == 0 || rec(0, W_SAMPLE_PERIOD) == 0) begin
       fail($sformatf("no expected results for run %s in tests/cases", test_name));
+      finish_bench();
+    end
+    // the kernel tables in the records are laid out for the model's phase count
+    if (rec(0, W_KERNEL_PHASES) != KERNEL_PHASES) begin
+      fail($sformatf("tests/cases were made for %0d kernel phases, the bench expects %0d", rec(0, W_KERNEL_PHASES),
+                     KERNEL_PHASES));
       finish_bench();
     end
     case (test_name)
