@@ -58,8 +58,7 @@
   "flow": {
     "config": "flow/grd_top/config.mk",
     "sdc": [
-      "constraints/grd_top.func.sdc",
-      "constraints/grd_top.shift.sdc"
+      "constraints/grd_top.func.sdc"
     ]
   },
   "goal": {

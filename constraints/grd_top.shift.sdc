@@ -9,6 +9,11 @@ create_clock -name pixel_clk -period 40.0 [get_ports pixel_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks {core_clk sample_clk pixel_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk sample_clk pixel_clk}]
 
+# tester clock, which launches rst_n
+create_clock -name test_clk -period 40.0
+set_clock_uncertainty -setup 1.2 [get_clocks test_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
+
 # test controls
 # Shift mode bypasses the control divider and every reset synchronizer, opens every clock gate
 # and selects the scan input of every flop.
@@ -83,11 +88,10 @@ set_output_delay {*}$outside -min 0.0 [get_ports ctrl_phase]
 
 # reset
 # In shift mode rst_n passes every synchronizer and reaches each flop's reset directly, and each
-# partition's reset pin through the bypass mux. It is held inactive while the chains shift, so its
-# release is bounded as in functional mode and no hold check applies.
-set_input_delay -clock core_clk 0.0 [get_ports rst_n]
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# partition's reset pin through the bypass mux. The tester changes it half a shift period after
+# the clock edge, so recovery and removal are timed in every domain. It is launched by a virtual
+# tester clock in phase with the shift clocks, which the crossing bounds below do not name.
+set_input_delay -clock test_clk 20.0 [get_ports rst_n]
 
 # crossings, core against sample and pixel
 # No chain crosses from one clock to another. The functional crossings stay behind their

@@ -55,8 +55,7 @@
   "flow": {
     "config": "flow/grd_partition/config.mk",
     "sdc": [
-      "constraints/grd_partition.func.sdc",
-      "constraints/grd_partition.shift.sdc"
+      "constraints/grd_partition.func.sdc"
     ]
   },
   "goal": {

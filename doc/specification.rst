@@ -92,13 +92,14 @@ are reset only by ``rst_n``.
    * - sample
      - ``sample_clk``
      - ``rst_n`` or SOFT_RESET.SAMPLE
-     - input registers, trajectory generator, position delay, write side of
-       the sample FIFO
+     - input registers, write side of the sample FIFO
    * - deflection
      - ``sample_clk``
      - ``rst_n`` only
-     - the slew clamp's last code and the deflection pipeline from the clamp
-       to the ports, strobe included
+     - trajectory generator, position delay and the sample end of the field
+       handshake, which SOFT_RESET.SAMPLE clears synchronously; the slew
+       clamp's last code and the deflection pipeline from the clamp to the
+       ports, strobe included, which it leaves running
    * - sample, core side
      - ``core_clk``
      - ``rst_n`` or SOFT_RESET.SAMPLE
@@ -120,6 +121,15 @@ A reset on either side of an asynchronous FIFO therefore resets both sides,
 and each side is released by its own synchronizer. The deflection pipeline is
 reset by ``rst_n`` alone, so a sample soft reset lets the codes already in the
 pipeline reach the ports and leaves the beam at the clamp's last code.
+
+The generator feeds the clamp register, which the soft reset leaves running, so
+an asynchronous soft reset there could load the clamp with a partly cleared
+target. SOFT_RESET.SAMPLE therefore clears the generator, the position delay
+and the field handshake synchronously, through a synchronizer whose first
+stage holds the request while ``sample_clk`` is stopped. The clear lasts while
+the bit is set and ends three ``sample_clk`` edges after it is cleared. The
+sample domain reports itself ready only once both its reset and this clear
+have ended.
 
 The partition reset pin is driven by a request register in the top, placed next
 to the partition's pins, and reaches only the partition's reset synchronizer.

@@ -14,7 +14,7 @@ OPENROAD = openroad -no_init -exit -threads 4
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-finish \
         partition-views-cts partition-views partition-picture partition-check-floorplan partition-check-floorplan-cases \
-        partition-check-placed partition-early
+        partition-check-placed partition-check-placed-cases partition-early
 
 # stages
 # A stage reruns when the content of its inputs or of the stage before it changes.
@@ -104,6 +104,29 @@ partition-check-placed: partition-place
 	  $(ORFS_PARTITION) run RUN_SCRIPT=$(abspath $(SCRIPTS)/check_placed.tcl) \
 	    RUN_LOG_NAME_STEM=check_placed_$$(basename $$sdc .sdc) \
 	    CHECK_ODB=$(abspath $(PARTITION_RESULTS)/3_place.odb) CHECK_SDC=$(CURDIR)/$$sdc || exit 1; \
+	done
+
+# Each case breaks the constraints or the loaded design in one way, and its first line names the
+# message that the check must give.
+partition-check-placed-cases: partition-place
+	@for case in tests/cases/grd_partition_unmatched.sdc tests/cases/grd_partition_unconstrained.sdc \
+	             tests/cases/grd_partition_broken_macro.tcl tests/cases/grd_partition_unconnected_supply.tcl; do \
+	  name=$$(basename $$case); name=$${name%.*}; \
+	  log=$(PARTITION_WORK)/logs/ihp-sg13g2/grd_partition/base/check_placed_case_$$name.log; \
+	  expected=$$(sed -n 's/^# check_placed rejects: //p' $$case); \
+	  case $$case in \
+	    *.sdc) inputs="CHECK_SDC=$(CURDIR)/$$case";; \
+	    *) inputs="CHECK_SDC=$(CURDIR)/constraints/grd_partition.func.sdc CHECK_BREAK=$(CURDIR)/$$case";; \
+	  esac; \
+	  if $(ORFS_PARTITION) run RUN_SCRIPT=$(abspath $(SCRIPTS)/check_placed.tcl) \
+	       RUN_LOG_NAME_STEM=check_placed_case_$$name PROJECT_ROOT=$(CURDIR) \
+	       CHECK_ODB=$(abspath $(PARTITION_RESULTS)/3_place.odb) $$inputs >/dev/null 2>&1; then \
+	    echo "FAIL: check_placed accepted $$case"; exit 1; \
+	  elif [ -z "$$expected" ] || ! grep "PLACED-CHECK" $$log | grep -qF "$$expected"; then \
+	    echo "FAIL: check_placed rejected $$case without the message '$$expected' (see $$log)"; exit 1; \
+	  else \
+	    echo "rejected as expected: $$case"; grep "PLACED-CHECK" $$log | head -3; \
+	  fi; \
 	done
 
 partition-early: partition-place

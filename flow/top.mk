@@ -17,7 +17,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspa
            PARTITION_ABSTRACT=$(abspath $(TOP_PARTITION))
 TOP_STAGE = $(TOP_SCRIPTS)/stage.sh
 
-.PHONY: top-synth top-floorplan top-place top-early
+.PHONY: top-synth top-floorplan top-place top-picture top-early
 
 # stages
 # A stage reruns when the content of its inputs or of the stage before it changes.
@@ -36,17 +36,21 @@ top-floorplan: top-synth
 	  -- $(ORFS_TOP) do-floorplan
 
 top-place: top-floorplan
-	$(TOP_STAGE) $(TOP_STAMPS)/place $(TOP_WORK)/placed.odb $(TOP_WORK)/grd_top_placed.png \
+	$(TOP_STAGE) $(TOP_STAMPS)/place $(TOP_WORK)/placed.odb \
 	  -- $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/top_scan_stitch.tcl \
 	     $(TOP_SCRIPTS)/top_pins.tcl $(TOP_SCRIPTS)/top_place_repair.tcl $(TOP_SCRIPTS)/top_report.tcl \
 	  -- bash -c '$(ORFS_TOP) do-place && cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb && \
 	     for sdc in $(TOP_SDC); do \
 	       $(ORFS_TOP) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_report.tcl) \
 	         RUN_LOG_NAME_STEM=top_report_$$(basename $$sdc .sdc) REPORT_ODB=$(abspath $(TOP_WORK)/placed.odb) \
-	         REPORT_SDC=$(CURDIR)/$$sdc REPORT_DIR=$(abspath $(TOP_WORK)) \
-	         $$([ $$sdc = constraints/grd_top.func.sdc ] && echo REPORT_PICTURE=$(abspath $(TOP_WORK)/grd_top_placed.png)) \
-	         || exit 1; \
+	         REPORT_SDC=$(CURDIR)/$$sdc REPORT_DIR=$(abspath $(TOP_WORK)) || exit 1; \
 	     done'
+
+# placed layout picture
+top-picture: top-place
+	$(TOP_STAGE) $(TOP_STAMPS)/picture $(TOP_WORK)/grd_top_placed.png \
+	  -- $(TOP_STAMPS)/place $(TOP_SCRIPTS)/layout_picture.py \
+	  -- $(TOP_SCRIPTS)/layout_picture.sh $(TOP_WORK)/placed.odb $(TOP_WORK)/grd_top_placed.png $(TOP_PARTITION)/grd_partition.lef
 
 # constraints and taps on the placed layout
 top-early: top-place

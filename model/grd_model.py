@@ -377,6 +377,14 @@ def selftest():
                 assert beats[pixel] == 0
         assert hit > 0
 
+    # every table word is reached, each by an equal share of the fractions
+    phases = [(fraction * KERNEL_PHASES) >> 10 for fraction in range(1024)]
+    assert 8 <= KERNEL_PHASES <= 24
+    assert set(phases) == set(range(KERNEL_PHASES))
+    assert max(phases.count(p) for p in range(KERNEL_PHASES)) - min(phases.count(p) for p in range(KERNEL_PHASES)) <= 1
+    for words in (kernel_bspline(), kernel_triangle(), kernel_gauss(0.7)):
+        assert len(words) == KERNEL_PHASES
+
     # reciprocal range and exactness against division
     for _ in range(20000):
         w = rng.randrange(1, 1 << 32)

@@ -36,6 +36,7 @@ run partition_place make partition-place
 run partition_placed make partition-check-placed
 run partition_floorplan make partition-check-floorplan
 run partition_floorplan_cases make partition-check-floorplan-cases
+run partition_placed_cases make partition-check-placed-cases
 
 # constraints of both levels before routing
 run partition_early signoff run signoff/grd_partition.toml --early build/grd_partition/results/ihp-sg13g2/grd_partition/base/3_place.odb --out "$out/partition_early"

@@ -5,7 +5,7 @@ BENCH_RUNS := workload stop_restart reset_rst_n reset_sample reset_pixel reset_p
               backpressure pairing registers
 
 # models of the two kit cells used in the RTL; the sign-off tool brings its own
-BENCH_CELLS ?= $(BENCH_DIR)/cells.sv
+BENCH_CELLS ?= tb/stubs/lint_cells.sv
 
 .PHONY: cases bench-local
 
@@ -13,7 +13,7 @@ cases:
 	python3 model/grd_model.py
 	python3 model/make_cases.py
 
-$(BENCH_DIR)/obj/Vgrd_top_tb: $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+$(BENCH_DIR)/obj/Vgrd_top_tb: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(BENCH_CELLS)
 	verilator --binary --timing -j 4 -Wno-fatal --output-groups 4 --output-split-cfuncs 1000 \
 	  --top-module grd_top_tb -Mdir $(BENCH_DIR)/obj $(BENCH_CELLS) rtl/*.sv tb/*.sv
 

@@ -2,7 +2,9 @@
 
 module grd_top_tb;
 
+  // must equal the design's default and model/grd_model.py
   localparam int KERNEL_PHASES = 8;
+
   localparam int MAX_RECORDS = 16;
   localparam int MAX_CODES = 16384;
   localparam int MAX_IMAGES = 10;
@@ -23,8 +25,12 @@ module grd_top_tb;
   localparam logic [11:0] REG_KERNEL_X = 12'h400;
   localparam logic [11:0] REG_KERNEL_Y = 12'h500;
   localparam logic [11:0] KERNEL_LAST = 12'(4 * (KERNEL_PHASES - 1));
-  localparam logic [11:0] KERNEL_END = 12'(4 * KERNEL_PHASES);
   localparam logic [31:0] ID_VALUE = {16'h4752, 8'(KERNEL_PHASES), 8'h01};
+
+  // implemented bits of TRAJ_MODE to B_STEP
+  localparam logic [31:0] TRAJECTORY_MASKS [10] = '{32'h1, 32'hF_FFFF, 32'h1F, 32'hFFFF, 32'hFFFF_FFFF,
+                                                    32'h7FFF_7FFF, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF,
+                                                    32'hFF_FFFF};
 
   // record words
   localparam int W_STEPS = 1;
@@ -1065,6 +1071,38 @@ module grd_top_tb;
     run_field(3, 200000.0);
   endtask
 
+  // Stops sample_clk in its low phase, then sets and clears the sample soft reset, which
+  // cannot be released until the clock runs again.
+  int sample_edges = 0;
+  int edges_at_stop = 0;
+
+  always @(posedge sample_clk) begin
+    sample_edges++;
+  end
+
+  task automatic sample_reset_clock_stopped();
+    @(negedge sample_clk);
+    sample_run = 1'b0;
+    #(4.0 * sample_half);
+    edges_at_stop = sample_edges;
+    write_reg(REG_SOFT_RESET, 32'h10);
+    write_reg(REG_SOFT_RESET, 32'h0);
+  endtask
+
+  task automatic hold_status(input logic [31:0] expected, input string when);
+    logic [31:0] data;
+    for (int n = 0; n < 24; n++) begin
+      read_reg(REG_STATUS, data);
+      if (data != expected) begin
+        fail($sformatf("STATUS %08x %s, expected %08x", data, when, expected));
+      end
+      repeat (20) @(posedge core_clk);
+    end
+    if (sample_edges != edges_at_stop) begin
+      fail($sformatf("sample_clk gave %0d edges while stopped", sample_edges - edges_at_stop));
+    end
+  endtask
+
   task automatic test_reset_sample();
     logic [31:0] status;
     logic [31:0] data;
@@ -1110,6 +1148,24 @@ module grd_top_tb;
     wait_field(status, 200000.0);
     check_field(4, status, all_valid);
     run_field(5, 200000.0);
+
+    // with sample_clk stopped, no start pending
+    sample_reset_clock_stopped();
+    hold_status({20'h0, 4'hF, 8'h28}, "in a sample reset with sample_clk stopped");
+    sample_run = 1'b1;
+    wait_idle_status(4'hF);
+
+    // with sample_clk stopped and a start pending
+    program_field(6);
+    sample_reset_clock_stopped();
+    hold_status({20'h0, 4'hF, 8'h28}, "in a sample reset with sample_clk stopped");
+    start_field(6);
+    hold_status({20'h0, 4'hF, 8'h29}, "with a start pending in a sample reset with sample_clk stopped");
+    open_beats(6);
+    sample_run = 1'b1;
+    wait_field(status, 200000.0);
+    check_field(6, status, all_valid);
+    wait_idle_status(4'hF);
   endtask
 
   task automatic test_reset_pixel();
@@ -1273,10 +1329,9 @@ module grd_top_tb;
     logic [31:0] status;
     logic [31:0] data;
     logic [1:0] response;
-    logic [11:0] unmapped [14] = '{12'h018, 12'h01C, 12'h048, 12'h04C, 12'h100, 12'h3FC, REG_KERNEL_X + KERNEL_END,
-                                   12'h440, 12'h4FC, REG_KERNEL_Y + KERNEL_END, 12'h540, 12'h5FC, 12'h600, 12'hFFC};
-    logic [31:0] masks [10] = '{32'h1, 32'hF_FFFF, 32'h1F, 32'hFFFF, 32'hFFFF_FFFF, 32'h7FFF_7FFF, 32'hFF_FFFF,
-                                32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF};
+    logic [11:0] unmapped [14] = '{12'h018, 12'h01C, 12'h048, 12'h04C, 12'h100, 12'h3FC,
+                                   REG_KERNEL_X + KERNEL_LAST + 12'h4, 12'h440, 12'h4FC,
+                                   REG_KERNEL_Y + KERNEL_LAST + 12'h4, 12'h540, 12'h5FC, 12'h600, 12'hFFC};
     int started;
     power_up();
 
@@ -1298,12 +1353,12 @@ module grd_top_tb;
     // implemented bits
     for (int k = 0; k < 10; k++) begin
       write_reg(REG_TRAJ_MODE + 12'(4 * k), 32'hFFFF_FFFF);
-      expect_reg(REG_TRAJ_MODE + 12'(4 * k), masks[k], "all ones");
+      expect_reg(REG_TRAJ_MODE + 12'(4 * k), TRAJECTORY_MASKS[k], "all ones");
       write_reg(REG_TRAJ_MODE + 12'(4 * k), 32'h0);
       expect_reg(REG_TRAJ_MODE + 12'(4 * k), 32'h0, "all zeros");
     end
     write_reg(REG_KERNEL_Y + KERNEL_LAST, 32'hFFFF_FFFF);
-    expect_reg(REG_KERNEL_Y + KERNEL_LAST, 32'hFFFF_FFFF, "last KERNEL_Y word all ones");
+    expect_reg(REG_KERNEL_Y + KERNEL_LAST, 32'hFFFF_FFFF, "last KERNEL_Y all ones");
     write_reg(REG_PART_ENABLE, 32'hFFFF_FFF0);
     expect_reg(REG_PART_ENABLE, 32'h0, "PART_ENABLE cleared");
     write_reg(REG_PART_ENABLE, 32'hFFFF_FFFF);
@@ -1329,7 +1384,7 @@ module grd_top_tb;
     expect_reg(12'h02C, 32'h0, "SLEW_LIMIT after no strobe");
 
     // unmapped addresses and read-only registers
-    for (int k = 0; k < $size(unmapped); k++) begin
+    for (int k = 0; k < 14; k++) begin
       axi_read_raw(unmapped[k], data, response);
       if (response != SLVERR || data != 32'h0) begin
         fail($sformatf("read of unmapped %03x: response %0d data %08x", unmapped[k], response, data));
@@ -1346,10 +1401,13 @@ module grd_top_tb;
     expect_reg(REG_FIELD_STATUS, 32'h0, "FIELD_STATUS after a write");
     expect_reg(12'h030, 32'h55BB_77DD, "CENTER after unmapped writes");
     expect_reg(REG_KERNEL_X + 12'h14, 32'h0000_2200, "KERNEL_X[5] after unmapped writes");
-    expect_reg(REG_KERNEL_Y + KERNEL_LAST, 32'hFFFF_FFFF, "last KERNEL_Y word after unmapped writes");
-    expect_reg(REG_KERNEL_X, 32'h0, "KERNEL_X[0] after unmapped writes");
-    expect_reg(REG_KERNEL_Y, 32'h0, "KERNEL_Y[0] after unmapped writes");
+    expect_reg(REG_KERNEL_Y + KERNEL_LAST, 32'hFFFF_FFFF, "last KERNEL_Y after unmapped writes");
     expect_reg(REG_PART_ENABLE, 32'hF, "PART_ENABLE after unmapped writes");
+    for (int k = 0; k < KERNEL_PHASES; k++) begin
+      expect_reg(REG_KERNEL_X + 12'(4 * k), k == 5 ? 32'h0000_2200 : 32'h0, "KERNEL_X after unmapped writes");
+      expect_reg(REG_KERNEL_Y + 12'(4 * k), k == KERNEL_PHASES - 1 ? 32'hFFFF_FFFF : 32'h0,
+                 "KERNEL_Y after unmapped writes");
+    end
     wait_idle_status(4'hF);
 
     // a write and a read offered together
@@ -1359,6 +1417,9 @@ module grd_top_tb;
     // responses held until taken
     slow_ready_write(12'h040, 32'h0012_3456);
     slow_ready_read(12'h040, 32'h0012_3456);
+
+    // reads change nothing
+    reads_keep_registers();
     kernels_known = 1'b0;
 
     // a start held pending, written twice
@@ -1418,6 +1479,117 @@ module grd_top_tb;
   task automatic write_reg_any(input logic [11:0] address, input logic [31:0] data);
     logic [1:0] response;
     axi_write_raw(address, data, 4'hF, response);
+  endtask
+
+  // Registers TRAJ_MODE to B_STEP and the kernel words take any value between fields, and the
+  // ones after them are read alongside with values that no write here changes.
+  localparam int HELD = 10 + 2 * KERNEL_PHASES;
+  localparam int CHECKED = HELD + 4;
+
+  logic [31:0] register_shadow [CHECKED];
+
+  function automatic logic [11:0] checked_address(input int k);
+    if (k < 10) begin
+      return REG_TRAJ_MODE + 12'(4 * k);
+    end else if (k < 10 + KERNEL_PHASES) begin
+      return REG_KERNEL_X + 12'(4 * (k - 10));
+    end else if (k < HELD) begin
+      return REG_KERNEL_Y + 12'(4 * (k - 10 - KERNEL_PHASES));
+    end
+    case (k - HELD)
+      0: return REG_ID;
+      1: return REG_FIELD_STATUS;
+      2: return REG_PART_ENABLE;
+      default: return REG_SOFT_RESET;
+    endcase
+  endfunction
+
+  function automatic bit held_elsewhere(input logic [31:0] value, input int k);
+    for (int other = 0; other < HELD; other++) begin
+      if (other != k && register_shadow[other] == value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Writes register k so that it changes and differs from every other register, where the
+  // strobes and implemented bits allow it.
+  task automatic write_distinct(input int k, input logic [3:0] strobes);
+    logic [31:0] lanes;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    lanes = (k < 10 ? TRAJECTORY_MASKS[k] : 32'hFFFF_FFFF)
+            & {{8{strobes[3]}}, {8{strobes[2]}}, {8{strobes[1]}}, {8{strobes[0]}}};
+    for (int tries = 0; tries < 100; tries++) begin
+      data = random_next();
+      value = (register_shadow[k] & ~lanes) | (data & lanes);
+      if (lanes == 0 || (value != register_shadow[k] && !held_elsewhere(value, k))) begin
+        break;
+      end
+    end
+    axi_write_raw(checked_address(k), data, strobes, response);
+    if (response != OKAY) begin
+      fail($sformatf("write of %08x to %03x with strobes %b: response %0d", data, checked_address(k), strobes,
+                     response));
+    end
+    register_shadow[k] = value;
+  endtask
+
+  task automatic expect_shadow(input int k, input string when);
+    logic [31:0] data;
+    read_reg(checked_address(k), data);
+    if (data != register_shadow[k]) begin
+      fail($sformatf("%s: register %03x reads %08x, expected %08x", when, checked_address(k), data,
+                     register_shadow[k]));
+    end
+  endtask
+
+  task automatic reads_keep_registers();
+    int order [CHECKED];
+    int writes;
+    for (int k = 0; k < HELD; k++) begin
+      register_shadow[k] = '0;
+    end
+    register_shadow[HELD] = ID_VALUE;
+    register_shadow[HELD + 1] = 32'h0;
+    register_shadow[HELD + 2] = 32'hF;
+    register_shadow[HELD + 3] = 32'h0;
+    for (int k = 0; k < HELD; k++) begin
+      write_distinct(k, 4'hF);
+    end
+
+    // Each read is followed by one write to a register that is neither the one just read nor
+    // the next, every second write with partial strobes.
+    writes = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 0; k < CHECKED; k++) begin
+        order[k] = k;
+      end
+      for (int k = CHECKED - 1; k > 0; k--) begin
+        int pick;
+        int swap;
+        pick = int'(random_below(k + 1));
+        swap = order[k];
+        order[k] = order[pick];
+        order[pick] = swap;
+      end
+      for (int n = 0; n < CHECKED; n++) begin
+        expect_shadow(order[n], $sformatf("read-back pass %0d", pass));
+        if (n < CHECKED - 1) begin
+          int other;
+          do begin
+            other = int'(random_below(HELD));
+          end while (other == order[n] || other == order[n + 1]);
+          write_distinct(other, writes % 2 == 0 ? 4'hF : 4'(1 + random_below(14)));
+          writes++;
+        end
+      end
+    end
+    for (int k = 0; k < CHECKED; k++) begin
+      expect_shadow(k, "after the read-back passes");
+    end
   endtask
 
   task automatic wait_idle_status(input logic [3:0] ready);
@@ -1578,11 +1750,12 @@ module grd_top_tb;
       fail($sformatf("no expected results for run %s in tests/cases", test_name));
       finish_bench();
     end
-    // the kernel tables in the records are laid out for the model's phase count
-    if (rec(0, W_KERNEL_PHASES) != KERNEL_PHASES) begin
-      fail($sformatf("tests/cases were made for %0d kernel phases, the bench expects %0d", rec(0, W_KERNEL_PHASES),
-                     KERNEL_PHASES));
-      finish_bench();
+    for (int index = 0; index < MAX_RECORDS; index++) begin
+      if (rec(index, W_SAMPLE_PERIOD) != 0 && rec(index, W_KERNEL_PHASES) != KERNEL_PHASES) begin
+        fail($sformatf("field record %0d of run %s is for %0d kernel phases, the bench for %0d", index, test_name,
+                       rec(index, W_KERNEL_PHASES), KERNEL_PHASES));
+        finish_bench();
+      end
     end
     case (test_name)
       "workload": test_workload();

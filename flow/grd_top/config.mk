@@ -20,6 +20,8 @@ export SDC_FILE = $(TOP_ROOT)/constraints/grd_top.func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = grd_partition
 export SYNTH_HIER_SEPARATOR = /
+# ABC's area script maps for delay here, and gave faster logic than its default script
+export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 export REMOVE_ABC_BUFFERS = 1
 export SCAN_ENABLE_FREE = 1

@@ -15,6 +15,11 @@ foreach corner $::env(CORNERS) {
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
+# a test case may break the loaded design before it is checked
+if {[info exists ::env(CHECK_BREAK)]} {
+  source $::env(CHECK_BREAK)
+}
+
 # constraints as sign-off reads them
 # The flow's own switch is dropped, so scan_enable is held as in the mode. Every warning while the
 # SDC is read (an object that matches nothing, above all) counts as an error.

@@ -24,4 +24,11 @@ view.set_config('text-visible', 'false')
 view.set_config('ghost-cells-visible', 'false')
 view.max_hier()
 view.zoom_fit()
-view.save_image(out, 1600, 2400)
+
+# the picture follows the die's proportions, 2400 pixels on its long side
+box = view.cellview(0).cell.dbbox()
+if box.width() > box.height():
+    size = (2400, round(2400 * box.height() / box.width()))
+else:
+    size = (round(2400 * box.width() / box.height()), 2400)
+view.save_image(out, *size)

@@ -1,9 +1,11 @@
 #!/bin/bash
-# usage: layout_picture.sh DATABASE PICTURE
+# usage: layout_picture.sh DATABASE PICTURE [LEF...]
 set -euo pipefail
 
 database=$(realpath "$1")
 picture=$(realpath -m "$2")
+shift 2
+extra_lefs=$(for lef in "$@"; do realpath "$lef"; done | tr '\n' ' ')
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 work=$(mktemp -d)
@@ -15,6 +17,6 @@ openroad -no_init -exit "$work/write_def.tcl" >"$work/write_def.log"
 
 QT_QPA_PLATFORM=offscreen klayout -zz -r "$(dirname "$0")/layout_picture.py" \
   -rd tech="$platform/sg13g2.lyt" -rd layers="$platform/sg13g2.lyp" \
-  -rd lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $sram" \
+  -rd lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $sram $extra_lefs" \
   -rd def_file="$work/layout.def" -rd out="$picture"
 echo "wrote $picture"

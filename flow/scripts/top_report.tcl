@@ -51,17 +51,3 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
 report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 3 > $::env(REPORT_DIR)/placed_${mode}_hold_fast.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/placed_${mode}_electrical.txt
-
-# picture
-if {[info exists ::env(REPORT_PICTURE)]} {
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
-  gui::set_display_controls "Shape Types/Special Routing/*" visible false
-  gui::set_display_controls "Misc/Instances/Blockages" visible true
-  gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 2400 $::env(REPORT_PICTURE)
-}

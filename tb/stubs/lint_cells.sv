@@ -1,5 +1,5 @@
 // Behavioural stand-ins for the two kit cells that the RTL instantiates, read by `make lint`
-// only. The bench and sign-off read the kit's own models.
+// and `make bench-local`. Sign-off reads the kit's own models.
 module sg13g2_mux2_1 (
     input  logic A0,
     input  logic A1,
