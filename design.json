@@ -52,7 +52,8 @@
   "spec": "doc/specification.rst",
   "model": "model/grd_model.py",
   "macros": [
-    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "grd_partition"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

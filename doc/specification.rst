@@ -521,16 +521,62 @@ stalls the drain through its credits, and the next field waits for the drain.
 Physical plan
 =============
 
+Size
+----
+
+``KERNEL_PHASES`` is 8. The plan estimated 15,000 cells for each partition
+and 18,000 for the top's own logic, about 78,000 placed cells in all. The
+first synthesis of each level gave the counts below, with ABC's buffers
+removed, and the placed counts include the tie, tap, repair and scan cells
+that the flow adds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+     - placed cells
+   * - ``grd_partition``, each of 4
+     - 15,000
+     - 16,535
+     - 20,288
+   * - ``grd_top``, own logic
+     - 18,000
+     - 44,807
+     - 59,318
+   * - all levels
+     - 78,000
+     - 110,947
+     - 140,470
+
+The partitions alone hold 81,000 placed cells, so no depth of the kernel
+tables brings the whole near 78,000. The tables are registers in the control
+domain, and each step of ``KERNEL_PHASES`` adds 64 flops with their read
+multiplexers, so the smallest allowed depth comes nearest. The top's own logic
+is larger than planned mainly because of the two CORDIC pipelines of the
+trajectory generator, the 32-entry pixel FIFO and the register file. The
+planned size is therefore corrected to about 140,000 placed cells, 20,300 for
+each partition and 59,300 for the top. The top's placed count comes from a
+run on the partition's timing views and is an estimate until the top is
+routed.
+
 Partition outline
 -----------------
 
 A partition holds four SRAMs of 685.49 x 385.37 um (0.264 mm2 each, 1.057 mm2
-together). The first synthesis gave the standard-cell area recorded in the run
-log; the planned outline uses 0.31 mm2 of cells at 53% utilization::
+together). The planned outline uses 0.31 mm2 of cells at 53% utilization::
 
     0.31 / 0.53 = 0.585 mm2 for cells
     1.057 + 0.585 + halos and channels = 2.58 mm2
     width = sqrt(2.58 / 1.5) = 1.311 mm, height = 1.5 * 1.311 = 1.967 mm
+
+Utilization here is the area of the cells and SRAMs over the core area. The
+first synthesis gave 0.242 mm2 of cells, and placement with scan, repair and
+tap cells 0.282 mm2, which puts the placed partition at 53.4%. The outline is
+kept. The SRAM column sets its height, so the cells stand at about 19% of the
+core outside the SRAMs, and the free area is left for the clock tree and
+timing repair.
 
 The four SRAMs stand in one column on the west side (4 x 385.37 = 1,541 um of
 SRAM height), banks 0 and 1 facing each other across a pin channel, as do banks

@@ -50,6 +50,11 @@ partition-finish: partition-route
 	  -- $(PARTITION_STAMPS)/route $(PARTITION_CONFIG) \
 	  -- $(ORFS_PARTITION) do-finish
 
+partition-gds: partition-finish
+	$(STAGE) $(PARTITION_STAMPS)/gds $(PARTITION_RESULTS)/6_final.gds \
+	  -- $(PARTITION_STAMPS)/finish $(PARTITION_CONFIG) \
+	  -- $(ORFS_PARTITION) do-gds
+
 # timing views and abstract
 # One session per corner: with several corners loaded, the fast view takes the slow clock-to-output.
 # The views from the clock tree let the top be placed before the partition is routed.
@@ -66,7 +71,7 @@ partition-views-cts: partition-cts
 	  -- $(PARTITION_STAMPS)/cts constraints/grd_partition.func.sdc $(SCRIPTS)/partition_views.tcl \
 	  -- bash -c '$(call partition_views,cts,4_cts,)'
 
-partition-views: partition-finish
+partition-views: partition-gds
 	mkdir -p $(PARTITION_VIEWS)/final
 	$(STAGE) $(PARTITION_STAMPS)/views_final $(addprefix $(PARTITION_VIEWS)/final/,$(VIEW_FILES)) \
 	  -- $(PARTITION_STAMPS)/finish constraints/grd_partition.func.sdc $(SCRIPTS)/partition_views.tcl \

@@ -28,8 +28,8 @@ run() {
 run cases python3 model/make_cases.py --check
 
 # function at both levels
-run top_function signoff run signoff/grd_top.toml --only lock,design,bench,mutants --out "$out/top_function"
-run partition_function signoff run signoff/grd_partition.toml --only lock,design,bench --out "$out/partition_function"
+run top_function signoff run signoff/grd_top.toml --only lock,design,bench,mutants --out "build/signoff/ci_top_function"
+run partition_function signoff run signoff/grd_partition.toml --only lock,design,bench --out "build/signoff/ci_partition_function"
 
 # partition through global placement, with its own checks
 run partition_place make partition-place
@@ -39,9 +39,9 @@ run partition_floorplan_cases make partition-check-floorplan-cases
 run partition_placed_cases make partition-check-placed-cases
 
 # constraints of both levels before routing
-run partition_early signoff run signoff/grd_partition.toml --early build/grd_partition/results/ihp-sg13g2/grd_partition/base/3_place.odb --out "$out/partition_early"
+run partition_early signoff run signoff/grd_partition.toml --early build/grd_partition/results/ihp-sg13g2/grd_partition/base/3_place.odb --out "build/signoff/ci_partition_early"
 run top_place make top-place
-run top_early signoff run signoff/grd_top.toml -D partition_views=cts --early build/grd_top/placed.odb --out "$out/top_early"
+run top_early signoff run signoff/grd_top.toml -D partition_views=cts --early build/grd_top/placed.odb --out "build/signoff/ci_top_early"
 
 echo
 for name in "${failures[@]}"; do

@@ -2,6 +2,11 @@ include = "signoff/grd_partition.limits.toml"
 design = "designs/grd_partition.json"
 patience = 2
 
+[files]
+synth = "build/grd_partition/results/ihp-sg13g2/grd_partition/base/1_2_yosys.v"
+odb = "build/grd_partition/results/ihp-sg13g2/grd_partition/base/6_final.odb"
+gds = "build/grd_partition/results/ihp-sg13g2/grd_partition/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/grd_partition.func.sdc"]
