@@ -33,3 +33,11 @@ hold = { scan_enable = 0, scan_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops and the chain are inserted by the flow after synthesis"
+
+# reset synchronizer at the reset pin
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta", "u_reset_sync.synced"]
+modes = ["func"]
+reason = "the top's request register asserts rst_n asynchronously, and the two-stage synchronizer releases it on the partition clock"

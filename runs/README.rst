@@ -1,0 +1,73 @@
+====
+Runs
+====
+
+Each run is named by level and number. Slack is at the slow corner for setup
+and at the fast corner for hold, with OCV and uncertainty, in ns. Before the
+clock tree, hold is read with ideal clocks and is not a result. Area is the
+standard-cell area. Figures of ``grd_top`` rest on the partition's timing views
+from its clock tree and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - partition-1
+     - ea4d5f3
+     - placement
+     - +0.19
+     - 0
+     - -0.05 (ideal)
+     - 0
+     -
+     - 281,644
+     - `partition-1 <partition-1.rst>`_
+   * - partition-1
+     - ea4d5f3
+     - clock tree
+     - +0.026
+     - 0
+     - repaired
+     -
+     -
+     - 301,718
+     -
+   * - partition-1
+     - ea4d5f3
+     - global route
+     - +0.002
+     - 0
+     - +0.103
+     - 0
+     -
+     - 303,192
+     -
+   * - partition-1
+     - ea4d5f3
+     - GDS, sign-off
+     - +0.678
+     - 0
+     - -0.009
+     - 0
+     - 0 (router)
+     - 303,420
+     -
+   * - top-1
+     - 5f2f580
+     - placement
+     - +1.124
+     - 0
+     - -0.372 (ideal)
+     -
+     -
+     - 957,965
+     - `top-1 <top-1.rst>`_

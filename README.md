@@ -1,0 +1,97 @@
+# Peppermint-GRD
+
+Peppermint-GRD is the gridding engine of a scanning transmission electron
+microscope's scan controller. It drives the beam deflection along a spiral or
+Lissajous trajectory, pairs each detector sample with the beam position that
+produced it, and grids four detector channels into 64 x 64 images with a
+separable 4 x 4 kernel. After each field it normalizes the sums and streams the
+four images out, one 64-bit beat per pixel.
+
+The design is built in IHP SG13G2 as a top level, `grd_top`, and four identical
+hardened partitions, `grd_partition`, one per detector channel, with 20
+two-port SRAMs in all. It runs at 100 MHz on `core_clk`, with a divided
+`ctrl_clk` for the AXI4-Lite registers, and the asynchronous `sample_clk` and
+`pixel_clk` of the digitizer and the frame-buffer link.
+
+![grd_top placed, partitions along the south edge](runs/grd_top_placed.png)
+
+The specification, the interface description and the review table are in
+`doc/`. The runs behind every figure are in `runs/`.
+
+## Targets and results
+
+Figures on the top level's layout rest on the partition's timing views from
+its clock tree, and are estimates until the top is built on the routed
+partition.
+
+| target | goal | measured | run | commit |
+|---|---|---|---|---|
+| core cycles per sample (`workload`) | at most 4 | 4 | bench | 5f2f580 |
+| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | bench | 5f2f580 |
+| RTL line and branch coverage | 90% | 99.6%, 97.2% | bench | 5f2f580 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | bench | 5f2f580 |
+| placed cells, all levels | about 78,000 (plan) | 140,470 | partition-1, top-1 | 5f2f580 |
+| `grd_partition` placed setup WNS, slow | at least -0.5 ns | +0.19 ns | partition-1 | ea4d5f3 |
+| `grd_top` placed setup WNS, slow | at least -0.5 ns | +1.12 ns (estimate) | top-1 | 5f2f580 |
+| `grd_partition` utilization, cells and SRAMs | 53% | 53.4% | partition-1 | ea4d5f3 |
+| `grd_partition` routed setup and hold, slow and fast | at least 0 | +0.68 ns, +0.004 ns (flow's figures) | partition-1 | ea4d5f3 |
+| `grd_partition` routing DRC (detailed router) | 0 | 0 | partition-1 | ea4d5f3 |
+
+The planned size did not hold. The partitions alone place 81,000 cells, so
+`KERNEL_PHASES` is set to 8, the value that comes nearest, and the
+specification's size section gives the corrected plan.
+
+## Status
+
+Closed: the specification, interface description and review table; the
+reference model; the full RTL of both levels; the self-checking top-level
+bench with its ten runs; mutants and coverage; `KERNEL_PHASES` from the cell
+counts; the constraints of both levels in both modes; both levels placed on
+their designed floorplans at 100 MHz; the partition routed and streamed to
+GDS.
+
+Open:
+
+- The top is not yet built past placement, and not on the routed partition's
+  views. Clock trees, routing and GDS of the top, the hand-off views, and the
+  flat timing, scan shift, four-state, clock and drop scripts are still to
+  come.
+- `signoff run` has not yet run whole on the top. On the partition it has run
+  whole once (record `partition-1`); its misses are listed there.
+- Four mutants survive: a bit that lands only in the dropped fraction of a
+  product, two synchronizer stages and an accumulator valid that lose their
+  reset but are clocked to their reset value while reset is held, and a
+  partition clock gate whose inverted test enable keeps a disabled partition's
+  clock running. None changes a port, and the bench starts every register at
+  zero.
+- The sample clear synchronizer and the reset-domain crossing that it fixes are
+  judged by the bench's deflection monitor only, since the sign-off crossing
+  check does not judge reset-domain crossings.
+
+The design is not signed off.
+
+## Tools
+
+The project needs the `signoff` command installed on this machine, which is its
+sign-off: it judges function, logic, timing, layout and the decks, and only
+its SIGNOFF PASS counts. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`,
+default `/opt/orfs/flow`), the IHP SG13G2 PDK (`$PDK_ROOT`, default
+`/opt/pdk`), Yosys with its built-in `read_slang`, Verilator, KLayout and
+Python 3.
+
+## Use
+
+    make ci                  # the test command: every check of a landing
+    make bench               # the top-level bench through the sign-off command
+    make lint                # Verilator lint of the RTL
+    make partition-place     # the partition through placement
+    make partition-views     # the partition to GDS and its timing views
+    make top-place           # the top through placement
+    make partition-picture top-picture
+
+`make ci` runs `scripts/ci_checks.sh`: the generated test cases against the
+model; the bench and mutants of the top and the bench of the partition through
+`signoff run --only`; the partition through placement with the project's
+floorplan and placed checks and the cases each must reject; the top through
+placement; and `signoff run --early` on both levels. Every result goes into
+`build/`, and a stage runs again only when the content of its inputs changes.
