@@ -3,6 +3,11 @@ create_clock -name core_clk -period 40.0 [get_ports core_clk]
 set_clock_uncertainty -setup 1.2 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
+# tester clock, which launches rst_n
+create_clock -name test_clk -period 40.0
+set_clock_uncertainty -setup 1.2 [get_clocks test_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
+
 # test controls
 # Shift mode: every flop takes its scan input and the reset synchronizer is bypassed.
 set_case_analysis 1 [get_ports scan_mode]
@@ -41,8 +46,8 @@ set_output_delay {*}$outside -max 4.0 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
 
 # reset
-# With the synchronizer bypassed, rst_n resets every flop directly. The top holds it steady while
-# shifting, so it is bounded at half a shift cycle from the pin and removal is not checked.
-set_input_delay 0.0 -clock core_clk [get_ports rst_n]
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# With the synchronizer bypassed, rst_n resets every flop directly, so recovery and removal are
+# timed from the pin. The tester changes rst_n half a shift period after its clock edge, and the
+# top adds up to 2 ns on the way. A virtual tester clock in phase with core_clk launches it.
+set_input_delay -clock test_clk -max 22.0 [get_ports rst_n]
+set_input_delay -clock test_clk -min 20.0 [get_ports rst_n]

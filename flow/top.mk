@@ -1,23 +1,25 @@
 FLOW_HOME ?= /opt/orfs/flow
 TOP_CONFIG = $(CURDIR)/flow/grd_top/config.mk
-TOP_WORK ?= build/grd_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/grd_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_RTL = $(filter-out rtl/grd_partition.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC = constraints/grd_top.func.sdc constraints/grd_top.shift.sdc
 TOP_SCRIPTS = flow/scripts
 
-# the partition's views, from its clock tree until it is routed
-TOP_VIEWS ?= cts
+# The top is built on the routed partition's views. CI places it on the views from the partition's
+# clock tree instead (TOP_VIEWS=cts), in a folder of its own.
+TOP_VIEWS ?= final
+TOP_WORK ?= build/grd_top$(if $(filter cts,$(TOP_VIEWS)),_cts)
 TOP_PARTITION = build/grd_partition/views/$(TOP_VIEWS)
 TOP_ABSTRACT = $(TOP_PARTITION)/grd_partition.lef $(TOP_PARTITION)/grd_partition_slow.lib \
                $(TOP_PARTITION)/grd_partition_fast.lib
 
+PARTITION_GDS_FILE = build/grd_partition/results/ihp-sg13g2/grd_partition/base/6_final.gds
 ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_WORK)) \
-           PARTITION_ABSTRACT=$(abspath $(TOP_PARTITION))
+           PARTITION_ABSTRACT=$(abspath $(TOP_PARTITION)) PARTITION_GDS=$(abspath $(PARTITION_GDS_FILE))
 TOP_STAGE = $(TOP_SCRIPTS)/stage.sh
 
-.PHONY: top-synth top-floorplan top-place top-picture top-early
+.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-finish top-gds top-early
 
 # stages
 # A stage reruns when the content of its inputs or of the stage before it changes.
@@ -32,7 +34,7 @@ top-floorplan: top-synth
 	$(TOP_STAGE) $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/2_floorplan.odb \
 	  -- $(TOP_STAMPS)/synth $(TOP_CONFIG) $(TOP_SCRIPTS)/top_scan_replace.tcl \
 	     $(TOP_SCRIPTS)/top_floorplan.tcl $(TOP_SCRIPTS)/top_pin_cells.tcl $(TOP_SCRIPTS)/top_pdn.tcl \
-	     $(TOP_SCRIPTS)/top_make_tracks.tcl \
+	     $(TOP_SCRIPTS)/top_make_tracks.tcl $(TOP_SCRIPTS)/fastroute.tcl \
 	  -- $(ORFS_TOP) do-floorplan
 
 top-place: top-floorplan
@@ -45,6 +47,27 @@ top-place: top-floorplan
 	         RUN_LOG_NAME_STEM=top_report_$$(basename $$sdc .sdc) REPORT_ODB=$(abspath $(TOP_WORK)/placed.odb) \
 	         REPORT_SDC=$(CURDIR)/$$sdc REPORT_DIR=$(abspath $(TOP_WORK)) || exit 1; \
 	     done'
+
+top-cts: top-place
+	$(TOP_STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb \
+	  -- $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/post_cts.tcl \
+	     $(TOP_SCRIPTS)/top_pre_cts.tcl $(TOP_SCRIPTS)/top_post_cts.tcl \
+	  -- $(ORFS_TOP) do-cts
+
+top-route: top-cts
+	$(TOP_STAGE) $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb \
+	  -- $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS)/top_antenna.tcl \
+	  -- $(ORFS_TOP) do-route
+
+top-finish: top-route
+	$(TOP_STAGE) $(TOP_STAMPS)/finish $(TOP_RESULTS)/6_final.odb \
+	  -- $(TOP_STAMPS)/route $(TOP_CONFIG) \
+	  -- $(ORFS_TOP) do-finish
+
+top-gds: top-finish
+	$(TOP_STAGE) $(TOP_STAMPS)/gds $(TOP_RESULTS)/6_final.gds \
+	  -- $(TOP_STAMPS)/finish $(TOP_CONFIG) $(PARTITION_GDS_FILE) \
+	  -- $(ORFS_TOP) do-gds
 
 # placed layout picture
 top-picture: top-place

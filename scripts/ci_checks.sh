@@ -40,8 +40,8 @@ run partition_placed_cases make partition-check-placed-cases
 
 # constraints of both levels before routing
 run partition_early signoff run signoff/grd_partition.toml --early build/grd_partition/results/ihp-sg13g2/grd_partition/base/3_place.odb --out "build/signoff/ci_partition_early"
-run top_place make top-place
-run top_early signoff run signoff/grd_top.toml -D partition_views=cts --early build/grd_top/placed.odb --out "build/signoff/ci_top_early"
+run top_place make top-place TOP_VIEWS=cts
+run top_early signoff run signoff/grd_top.toml -D partition_views=cts --early build/grd_top_cts/placed.odb --out "build/signoff/ci_top_early"
 
 echo
 for name in "${failures[@]}"; do

@@ -19,6 +19,13 @@ sdc = ["constraints/grd_partition.shift.sdc"]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 model = ["tb/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv"]
 
+# rst_n in shift, from the tester half a shift period after its clock edge
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [20.0, 22.0]
+against = "pin"
+
 # boundary budgets, registered on both sides of the partition edge
 [[timing.port]]
 name = "*"

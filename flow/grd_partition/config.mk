@@ -55,7 +55,11 @@ export POST_GLOBAL_PLACE_TCL = $(PARTITION_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PARTITION_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
+# Antenna diodes and extraction add load after repair, and the SRAM pins have
+# tight limits (64 fF on A_DOUT, 0.6 ns slew at the inputs).
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 30
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

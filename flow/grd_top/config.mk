@@ -70,6 +70,17 @@ export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_pre_cts.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl
+export FLOW_SDC_SOURCE = $(SDC_FILE)
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 30
+
+# routing and finish
+export FASTROUTE_TCL = $(TOP_SCRIPTS)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_antenna.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # run
 export OR_SEED = 7

@@ -66,8 +66,18 @@ foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
 }
 set ordered [concat $synchronizer $ordered]
 
+# port buffer on scan_in
+# The flow buffered the ports before the chain existed, so scan_in gets its buffer here.
+set port [$block findBTerm scan_in]
+set pin_box [$port getBBox]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] scan_in_buffer]
+$buffer setLocation [$pin_box xMin] [$pin_box yMin]
+$buffer setPlacementStatus PLACED
+[$buffer findITerm A] connect [$port getNet]
+set previous [odb::dbNet_create $block scan_in_buffered]
+[$buffer findITerm X] connect $previous
+
 # stitch scan_in -> flops -> scan_out
-set previous [[$block findBTerm scan_in] getNet]
 foreach inst $ordered {
   [$inst findITerm SCD] connect $previous
   set output [$inst findITerm Q]
@@ -114,3 +124,6 @@ if {[llength [$load getITerms]] + [llength [$load getBTerms]] <= 1} {
   odb::dbNet_destroy $load
 }
 utl::info FLW 934 "scan chain of [llength $ordered] flops, [llength $synchronizer] synchronizer stages first"
+
+# supplies of the new buffer
+global_connect
