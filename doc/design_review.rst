@@ -7,7 +7,7 @@ and working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each fault below was shown with a failing
 case, and the plan was changed as the table says. A second reading of the plan
-found the cases in the second table, and the third lists a fault found while
+found the cases in the second table, and the third lists faults found while
 the design was built. The test or run named in the last column covers each one;
 bench runs are named by their ``+test`` argument.
 
@@ -214,3 +214,13 @@ Found during design
        ``sample_clk`` is stopped.
      - the deflection monitor in ``reset_sample``; the crossing check of the
        sign-off command on the routed top (not yet run)
+   * - 17
+     - The sample and pixel soft reset bits are scan flops, and they fed the
+       asynchronous reset of four synchronizers in every mode. While shifting,
+       scan data cleared those synchronizers, so chains 4, 6 and 7 lost their
+       bits.
+     - serious
+     - In test mode the synchronizers of the sample and pixel domains take
+       ``rst_n`` alone.
+     - the scan shift simulation of the placed top with its partitions
+       (``make scan-shift``)

@@ -656,4 +656,6 @@ domain; 6, the sample domain; 7, the pixel domain. No chain crosses from one
 clock to another, and none ends on a synchronizer's first stage. In shift mode
 (``scan_mode`` and ``scan_enable`` high) every clock port runs at 25 MHz, the
 control divider is bypassed, every clock gate is open and every reset
-synchronizer passes ``rst_n`` straight through.
+synchronizer passes ``rst_n`` straight through. The soft reset bits are masked
+from the synchronizers in test mode, so no reset is driven by a scan flop
+while shifting.

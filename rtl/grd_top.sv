@@ -174,8 +174,10 @@ module grd_top #(
         .ctrl_phase (ctrl_phase)
     );
 
-    assign sample_reset_in_n = rst_n & ~soft_reset_sample;
-    assign pixel_reset_in_n = rst_n & ~soft_reset_pixel;
+    // The soft reset bits are scan flops, so in test mode the synchronizers take rst_n alone and
+    // shifting cannot clear them.
+    assign sample_reset_in_n = scan_mode ? rst_n : rst_n & ~soft_reset_sample;
+    assign pixel_reset_in_n = scan_mode ? rst_n : rst_n & ~soft_reset_pixel;
 
     grd_reset_sync u_core_reset_sync (
         .clk         (core_clk),

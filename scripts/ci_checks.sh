@@ -43,6 +43,13 @@ run partition_early signoff run signoff/grd_partition.toml --early build/grd_par
 run top_place make top-place TOP_VIEWS=cts
 run top_early signoff run signoff/grd_top.toml -D partition_views=cts --early build/grd_top_cts/placed.odb --out "build/signoff/ci_top_early"
 
+# scan shift and four-state simulation of the placed netlists
+run placed_netlists make placed-netlists
+run scan_shift make scan-shift TOP_NETLIST=build/netlists/grd_top.v PARTITION_NETLIST=build/netlists/grd_partition.v
+run four_state make four-state TOP_NETLIST=build/netlists/grd_top.v PARTITION_NETLIST=build/netlists/grd_partition.v
+run four_state_case bash scripts/four_state.sh --top build/netlists/grd_top.v --partition build/netlists/grd_partition.v \
+  --sram tb --out build/four_state_case --edit tests/cases/grd_top_unreset_rresp.sed --expect-unknown axi_rresp
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
