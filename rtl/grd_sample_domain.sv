@@ -277,9 +277,12 @@ module grd_sample_domain (
         end
     end
 
-    // full is low while the write side is in reset, so the check needs no disable
+    // A simulation that starts with the reset net low resets the flops only at the first edge,
+    // so the check waits for the write side to leave reset. Only the check reads the reset here.
+    /* verilator lint_off SYNCASYNCNET */
     no_write_when_full: assert property (
-        @(posedge sample_clk) !(fifo_write_enable && fifo_write_full)
+        @(posedge sample_clk) disable iff (!sample_rst_n) !(fifo_write_enable && fifo_write_full)
     );
+    /* verilator lint_on SYNCASYNCNET */
 
 endmodule

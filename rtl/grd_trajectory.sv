@@ -148,10 +148,13 @@ module grd_trajectory (
         end
     end
 
-    // the count is zero in reset, so the check needs no disable
+    // A simulation that starts with the reset net low resets the flops only at the first edge,
+    // so the check waits for the generator to leave reset. Only the check reads the reset here.
+    /* verilator lint_off SYNCASYNCNET */
     issue_count_matches_cordic: assert property (
-        @(posedge clk) in_flight[CORDIC_STAGES-1] |-> rotated_valid_x && rotated_valid_y
+        @(posedge clk) disable iff (!rst_n) in_flight[CORDIC_STAGES-1] |-> rotated_valid_x && rotated_valid_y
     );
+    /* verilator lint_on SYNCASYNCNET */
 
     always_ff @(posedge clk) begin
         if (advance) begin

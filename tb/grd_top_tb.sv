@@ -844,10 +844,18 @@ module grd_top_tb;
 
   // The outputs are judged only once the power-up reset has acted. In a simulation that starts
   // from random register values, a domain whose clock stops in reset takes its reset only when
-  // its reset net falls, which it may never do if it starts low.
+  // its reset net falls, which it may never do if it starts low. The control clock stops in
+  // reset, so the control registers take their reset only when it runs again after a first
+  // pulse. A second pulse then reaches every domain as an edge, before the core can take a
+  // register value left from the start.
   task automatic power_up();
     forget_registers();
     #1.0;
+    rst_n = 1'b0;
+    #100.0;
+    rst_n = 1'b1;
+    repeat (20) @(posedge core_clk);
+    #0.61;
     rst_n = 1'b0;
     #450.0;
     rst_n = 1'b1;
