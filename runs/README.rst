@@ -61,6 +61,26 @@ from its clock tree and are estimates.
      - 0 (router)
      - 303,420
      -
+   * - partition-2
+     - fa00e59
+     - placement
+     - +0.142
+     - 0
+     - -0.065 (ideal)
+     - 0
+     -
+     - 282,540
+     - `partition-2 <partition-2.rst>`_
+   * - partition-2
+     - fa00e59
+     - GDS, sign-off
+     - +0.730
+     - 0
+     - -0.018
+     - 0
+     - 0 (router)
+     - 306,664
+     -
    * - top-1
      - 5f2f580
      - placement

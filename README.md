@@ -26,16 +26,19 @@ partition.
 
 | target | goal | measured | run | commit |
 |---|---|---|---|---|
-| core cycles per sample (`workload`) | at most 4 | 4 | bench | 5f2f580 |
-| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | bench | 5f2f580 |
+| core cycles per sample (`workload`) | at most 4 | 4 | CI bench | a6678ea |
+| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | CI bench | a6678ea |
 | RTL line and branch coverage | 90% | 99.6%, 97.2% | bench | 5f2f580 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | bench | 5f2f580 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | CI mutants | a6678ea |
 | placed cells, all levels | about 78,000 (plan) | 140,470 | partition-1, top-1 | 5f2f580 |
 | `grd_partition` placed setup WNS, slow | at least -0.5 ns | +0.19 ns | partition-1 | ea4d5f3 |
 | `grd_top` placed setup WNS, slow | at least -0.5 ns | +1.12 ns (estimate) | top-1 | 5f2f580 |
 | `grd_partition` utilization, cells and SRAMs | 53% | 53.4% | partition-1 | ea4d5f3 |
-| `grd_partition` routed setup and hold, slow and fast | at least 0 | +0.68 ns, +0.004 ns (flow's figures) | partition-1 | ea4d5f3 |
-| `grd_partition` routing DRC (detailed router) | 0 | 0 | partition-1 | ea4d5f3 |
+| `grd_partition` routed setup and hold, sign-off | at least 0 | met, -0.018 ns hold at one pin | partition-2 | fa00e59 |
+| `grd_partition` routing DRC (detailed router) | 0 | 0 | partition-2 | fa00e59 |
+| `grd_partition` LVS and static IR drop (sign-off) | pass | pass | partition-2 | fa00e59 |
+| scan chains shifted at 25 MHz, placed netlists | 8 of 8 | 8 of 8 after the fix of review row 17 | scan shift | d28ddc7 |
+| control outputs known after reset (Icarus) | all | all 13 | four-state | d28ddc7 |
 
 The planned size did not hold. The partitions alone place 81,000 cells, so
 `KERNEL_PHASES` is set to 8, the value that comes nearest, and the
@@ -47,23 +50,26 @@ Closed: the specification, interface description and review table; the
 reference model; the full RTL of both levels; the self-checking top-level
 bench with its ten runs; mutants and coverage; `KERNEL_PHASES` from the cell
 counts; the constraints of both levels in both modes; both levels placed on
-their designed floorplans at 100 MHz; the partition routed and streamed to
-GDS.
+their designed floorplans at 100 MHz; the partition routed, streamed to GDS
+and run through `signoff run` whole (record `partition-2`); the scan shift
+simulation and the four-state simulation, which run in CI on the placed
+netlists.
 
-Open:
+Open, each with its figure in `signoff/pending` or the run records:
 
-- The top is not yet built past placement, and not on the routed partition's
-  views. Clock trees, routing and GDS of the top, the hand-off views, and the
-  flat timing, scan shift, four-state, clock and drop scripts are still to
+- The partition misses hold by 18 ps and the slew limit by 48 ps at one SRAM
+  data input each. Both wait for an ECO stage on the routed database.
+- The gate simulation of the sign-off command fails from random start states,
+  in the RTL bench as well: the first AXI write after power-up gets no
+  response in most seeds. The cause is not yet found.
+- The top is not yet routed and has no GDS or hand-off views. Its clock trees,
+  the flat timing, clock and drop scripts and its sign-off run are still to
   come.
-- `signoff run` has not yet run whole on the top. On the partition it has run
-  whole once (record `partition-1`); its misses are listed there.
 - Four mutants survive: a bit that lands only in the dropped fraction of a
-  product, two synchronizer stages and an accumulator valid that lose their
+  product, two synchronizer stages and a sample clear stage that lose their
   reset but are clocked to their reset value while reset is held, and a
   partition clock gate whose inverted test enable keeps a disabled partition's
-  clock running. None changes a port, and the bench starts every register at
-  zero.
+  clock running. None changes a port.
 - The sample clear synchronizer and the reset-domain crossing that it fixes are
   judged by the bench's deflection monitor only, since the sign-off crossing
   check does not judge reset-domain crossings.
@@ -88,10 +94,12 @@ Python 3.
     make partition-views     # the partition to GDS and its timing views
     make top-place           # the top through placement
     make partition-picture top-picture
+    make placed-netlists scan-shift four-state TOP_NETLIST=... PARTITION_NETLIST=...
 
 `make ci` runs `scripts/ci_checks.sh`: the generated test cases against the
 model; the bench and mutants of the top and the bench of the partition through
 `signoff run --only`; the partition through placement with the project's
 floorplan and placed checks and the cases each must reject; the top through
-placement; and `signoff run --early` on both levels. Every result goes into
+placement; `signoff run --early` on both levels; and the scan shift and
+four-state simulations of the placed netlists. Every result goes into
 `build/`, and a stage runs again only when the content of its inputs changes.
