@@ -67,7 +67,7 @@ Sign-off
      - -0.018 ns, 1 endpoint
    * - gate simulation
      - 0 of 20
-     - 0 of 20
+     - 0 of 20, and 20 of 20 with the bench of commit 5510d14
 
 All other checks passed, among them DRC (862 rules of the kit's deck, no
 violation), LVS, antenna and the static IR drop (0.065% on VDD and 0.059% on
@@ -80,8 +80,15 @@ a repair buffer arrives 18 ps short after routing, although global routing
 showed 0.150 ns to spare. The slew miss is on a net of the same kind. Both are
 for an ECO on the routed database, which is not written yet.
 
-The gate simulation fails from random start states in the top's RTL as well
-as in the partition's netlist: the first AXI write after power-up gets no
-response in most seeds, and the sample FIFO's assertion fires before reset
-has acted in others. The bench was changed to judge outputs only after the
-power-up reset has acted, which removed the failures at 451 ns, but not these.
+The gate simulation failed from random start states in the top's RTL as
+well as in the partition's netlist. In an event simulator an
+asynchronous-reset flop takes its reset only on a falling edge of its reset
+net or on a clock edge in reset, and the control clock is held in reset. So
+the control registers kept random values until the control clock ran after
+the power-up reset: the first AXI write after power-up saw a random
+``awready`` and got no response, and the core could take a random start
+request. Two assertions also fired before their domain's reset had acted.
+None of this happens in silicon, where the reset acts on its level. The bench
+now gives a short first reset pulse and lets the control clock run before the
+power-up reset, and the two assertions wait for their reset (commit 5510d14).
+The gate simulation then passed 20 of 20 on this layout.

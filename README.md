@@ -59,9 +59,6 @@ Open, each with its figure in `signoff/pending` or the run records:
 
 - The partition misses hold by 18 ps and the slew limit by 48 ps at one SRAM
   data input each. Both wait for an ECO stage on the routed database.
-- The gate simulation of the sign-off command fails from random start states,
-  in the RTL bench as well: the first AXI write after power-up gets no
-  response in most seeds. The cause is not yet found.
 - The top is not yet routed and has no GDS or hand-off views. Its clock trees,
   the flat timing, clock and drop scripts and its sign-off run are still to
   come.
