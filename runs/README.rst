@@ -91,3 +91,23 @@ from its clock tree and are estimates.
      -
      - 957,965
      - `top-1 <top-1.rst>`_
+   * - top-2
+     - 4ce95db
+     - placement
+     - +0.302
+     - 0
+     - -0.337 (ideal)
+     -
+     -
+     - 965,542
+     - `top-2 <top-2.rst>`_
+   * - top-2
+     - 4ce95db
+     - clock tree
+     - -3.134
+     - -10.5
+     - -6.141
+     -
+     -
+     - 1,044,970
+     -

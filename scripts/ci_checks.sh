@@ -28,7 +28,7 @@ run() {
 run cases python3 model/make_cases.py --check
 
 # function at both levels
-run top_function signoff run signoff/grd_top.toml --only lock,design,bench,mutants --out "build/signoff/ci_top_function"
+run top_function signoff run signoff/grd_top.toml --only lock,design,bench,coverage,mutants --out "build/signoff/ci_top_function"
 run partition_function signoff run signoff/grd_partition.toml --only lock,design,bench --out "build/signoff/ci_partition_function"
 
 # partition through global placement, with its own checks

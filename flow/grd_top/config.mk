@@ -70,6 +70,14 @@ export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+# The partitions' clock gates are the macro tree's sinks, and the tree builder padded them with
+# 35 delay buffers to match the register tree, not knowing the partition's own insertion behind
+# the gate. That put the partitions' flops about 1 ns after the top's and broke hold at every
+# partition input. Without the padding, the gate's early tap and the partition's insertion add up
+# to about the top's register latency.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+                  -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_post_cts.tcl

@@ -94,7 +94,7 @@ Python 3.
     make placed-netlists scan-shift four-state TOP_NETLIST=... PARTITION_NETLIST=...
 
 `make ci` runs `scripts/ci_checks.sh`: the generated test cases against the
-model; the bench and mutants of the top and the bench of the partition through
+model; the bench, coverage and mutants of the top and the bench of the partition through
 `signoff run --only`; the partition through placement with the project's
 floorplan and placed checks and the cases each must reject; the top through
 placement; `signoff run --early` on both levels; and the scan shift and
