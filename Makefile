@@ -13,6 +13,7 @@ BUILD := build
 -include tb/bench.mk
 -include flow/scan.mk
 -include flow/four_state.mk
+-include flow/flat.mk
 
 .PHONY: ci lint bench mutants early signoff model clean placed-netlists
 

@@ -1,0 +1,2 @@
+# flat_timing rejects: setup slack
+s/create_clock -name core_clk -period 10.0 /create_clock -name core_clk -period 6.0 /

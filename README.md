@@ -20,9 +20,9 @@ The specification, the interface description and the review table are in
 
 ## Targets and results
 
-Figures on the top level's layout rest on the partition's timing views from
-its clock tree, and are estimates until the top is built on the routed
-partition.
+Figures on the top level's layout rest on the partition's timing views and
+abstract, so they are estimates until flat timing of both levels confirms
+them.
 
 | target | goal | measured | run | commit |
 |---|---|---|---|---|
@@ -32,7 +32,7 @@ partition.
 | mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | CI mutants | a6678ea |
 | placed cells, all levels | about 78,000 (plan) | 140,470 | partition-1, top-1 | 5f2f580 |
 | `grd_partition` placed setup WNS, slow | at least -0.5 ns | +0.19 ns | partition-1 | ea4d5f3 |
-| `grd_top` placed setup WNS, slow | at least -0.5 ns | +1.12 ns (estimate) | top-1 | 5f2f580 |
+| `grd_top` placed setup WNS, slow | at least -0.5 ns | +1.12 ns on clock-tree views, +0.30 ns on routed views (estimates) | top-1, top-2 | 5f2f580, 4ce95db |
 | `grd_partition` utilization, cells and SRAMs | 53% | 53.4% | partition-1 | ea4d5f3 |
 | `grd_partition` routed setup and hold, sign-off | at least 0 | met, -0.018 ns hold at one pin | partition-2 | fa00e59 |
 | `grd_partition` routing DRC (detailed router) | 0 | 0 | partition-2 | fa00e59 |
@@ -59,9 +59,16 @@ Open, each with its figure in `signoff/pending` or the run records:
 
 - The partition misses hold by 18 ps and the slew limit by 48 ps at one SRAM
   data input each. Both wait for an ECO stage on the routed database.
-- The top is not yet routed and has no GDS or hand-off views. Its clock trees,
-  the flat timing, clock and drop scripts and its sign-off run are still to
-  come.
+- The top is not yet routed and has no GDS or hand-off views. Its first clock
+  tree (top-2) clocked the partitions about 1 ns late, with 6 ns of hold
+  violations at their inputs; the tree is now built without macro insertion
+  padding. The flat timing, clock and drop scripts and the top's sign-off run
+  are still to come.
+- The top holds `scan_enable` at 0 from its clock tree on, so hold on the
+  shift paths of the top is repaired only in the partitions and is judged in
+  shift mode by the sign-off command, which has not run on the top.
+- CI takes about 45 minutes on this machine, above the 20 it aims at, because
+  it places both levels from a clean checkout.
 - Four mutants survive: a bit that lands only in the dropped fraction of a
   product, two synchronizer stages and a sample clear stage that lose their
   reset but are clocked to their reset value while reset is held, and a
