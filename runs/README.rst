@@ -111,3 +111,23 @@ from its clock tree and are estimates.
      -
      - 1,044,970
      -
+   * - top-3
+     - bbaa35d
+     - placement
+     - +0.30
+     - 0
+     -
+     -
+     -
+     -
+     - `top-3 <top-3.rst>`_
+   * - top-3
+     - bbaa35d
+     - clock tree, repair stopped
+     -
+     -
+     - -3.873 (before repair)
+     -
+     -
+     -
+     -

@@ -62,8 +62,11 @@ Open, each with its figure in `signoff/pending` or the run records:
 - The top is not yet routed and has no GDS or hand-off views. Its first clock
   tree (top-2) clocked the partitions about 1 ns late, with 6 ns of hold
   violations at their inputs; the tree is now built without macro insertion
-  padding. The flat timing, clock and drop scripts and the top's sign-off run
-  are still to come.
+  padding. The next run (top-3) then showed hold misses of up to 3.9 ns inside
+  the control domain, which come from the mixed-corner latency of the divided
+  clock in the flow's two-corner session. The top's sign-off run and the
+  summed IR drop are still to come; the flat timing and clock scripts exist
+  and fail on the top's clock tree (record flat-1).
 - The top holds `scan_enable` at 0 from its clock tree on, so hold on the
   shift paths of the top is repaired only in the partitions and is judged in
   shift mode by the sign-off command, which has not run on the top.
