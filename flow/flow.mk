@@ -13,7 +13,7 @@ STAGE = $(SCRIPTS)/stage.sh
 OPENROAD = openroad -no_init -exit -threads 4
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-finish \
-        partition-views-cts partition-views partition-picture partition-check-floorplan partition-check-floorplan-cases \
+        partition-eco partition-views-cts partition-views partition-views-eco partition-picture partition-check-floorplan partition-check-floorplan-cases \
         partition-check-placed partition-check-placed-cases partition-early
 
 # stages
@@ -55,6 +55,21 @@ partition-gds: partition-finish
 	  -- $(PARTITION_STAMPS)/finish $(PARTITION_CONFIG) \
 	  -- $(ORFS_PARTITION) do-gds
 
+# ECO on the routed partition, in a flow variant of its own: SRAM inputs short of hold or near
+# their slew limit get a delay cell or a buffer beside the pin, and only their nets are rerouted.
+# Its result is the partition's final layout.
+PARTITION_ECO = $(PARTITION_WORK)/results/ihp-sg13g2/grd_partition/eco
+ORFS_ECO = $(ORFS_PARTITION) FLOW_VARIANT=eco
+partition-eco: partition-gds
+	$(STAGE) $(PARTITION_STAMPS)/eco $(PARTITION_ECO)/6_final.odb $(PARTITION_ECO)/6_final.gds \
+	  $(PARTITION_ECO)/6_final.spef $(PARTITION_ECO)/6_final.v \
+	  -- $(PARTITION_STAMPS)/gds $(PARTITION_CONFIG) $(SCRIPTS)/partition_eco.tcl \
+	  -- bash -c 'rm -rf $(PARTITION_ECO) && mkdir -p $(PARTITION_ECO) && \
+	     cp $(PARTITION_RESULTS)/6_1_fill.odb $(PARTITION_RESULTS)/6_1_fill.sdc $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_ECO)/ && \
+	     $(ORFS_ECO) run RUN_SCRIPT=$(abspath $(SCRIPTS)/partition_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	       ECO_SPEF=$(abspath $(PARTITION_RESULTS)/6_final.spef) ECO_HOLD_MARGIN=0.05 ECO_SLEW_LIMIT=0.54 && \
+	     $(ORFS_ECO) do-6_report do-gds'
+
 # timing views and abstract
 # One session per corner: with several corners loaded, the fast view takes the slow clock-to-output.
 # The views from the clock tree let the top be placed before the partition is routed.
@@ -62,20 +77,29 @@ PARTITION_VIEWS = $(PARTITION_WORK)/views
 VIEW_FILES = $(foreach corner,fast typ slow,grd_partition_$(corner).lib) grd_partition.lef
 partition_views = $(foreach corner,fast typ slow,$(ORFS_PARTITION) run RUN_SCRIPT=$(abspath $(SCRIPTS)/partition_views.tcl) \
 	  RUN_LOG_NAME_STEM=views_$(1)_$(corner) CORNERS=$(corner) TIMING_VIEW=1 \
-	  VIEW_ODB=$(abspath $(PARTITION_RESULTS)/$(2).odb) VIEW_SDC=$(CURDIR)/constraints/grd_partition.func.sdc \
+	  VIEW_ODB=$(abspath $(2)) VIEW_SDC=$(CURDIR)/constraints/grd_partition.func.sdc \
 	  VIEW_DIR=$(abspath $(PARTITION_VIEWS)/$(1)) $(3) &&) true
 
 partition-views-cts: partition-cts
 	mkdir -p $(PARTITION_VIEWS)/cts
 	$(STAGE) $(PARTITION_STAMPS)/views_cts $(addprefix $(PARTITION_VIEWS)/cts/,$(VIEW_FILES)) \
 	  -- $(PARTITION_STAMPS)/cts constraints/grd_partition.func.sdc $(SCRIPTS)/partition_views.tcl \
-	  -- bash -c '$(call partition_views,cts,4_cts,)'
+	  -- bash -c '$(call partition_views,cts,$(PARTITION_RESULTS)/4_cts.odb,)'
 
 partition-views: partition-gds
 	mkdir -p $(PARTITION_VIEWS)/final
 	$(STAGE) $(PARTITION_STAMPS)/views_final $(addprefix $(PARTITION_VIEWS)/final/,$(VIEW_FILES)) \
 	  -- $(PARTITION_STAMPS)/finish constraints/grd_partition.func.sdc $(SCRIPTS)/partition_views.tcl \
-	  -- bash -c '$(call partition_views,final,6_final,VIEW_SPEF=$(abspath $(PARTITION_RESULTS)/6_final.spef))'
+	  -- bash -c '$(call partition_views,final,$(PARTITION_RESULTS)/6_final.odb,VIEW_SPEF=$(abspath $(PARTITION_RESULTS)/6_final.spef))'
+
+# The views after the ECO are the partition's hand-off views, and sign-off reads them. The top is
+# built on the views before it (final): the ECO moved no figure of the views by more than 8 ps,
+# the largest being the partition's clock insertion (record partition-3).
+partition-views-eco: partition-eco
+	mkdir -p $(PARTITION_VIEWS)/eco
+	$(STAGE) $(PARTITION_STAMPS)/views_eco $(addprefix $(PARTITION_VIEWS)/eco/,$(VIEW_FILES)) \
+	  -- $(PARTITION_STAMPS)/eco constraints/grd_partition.func.sdc $(SCRIPTS)/partition_views.tcl \
+	  -- bash -c '$(call partition_views,eco,$(PARTITION_ECO)/6_final.odb,VIEW_SPEF=$(abspath $(PARTITION_ECO)/6_final.spef) FLOW_VARIANT=eco)'
 
 # placed layout picture
 partition-picture: partition-place

@@ -14,12 +14,19 @@ TOP_PARTITION = build/grd_partition/views/$(TOP_VIEWS)
 TOP_ABSTRACT = $(TOP_PARTITION)/grd_partition.lef $(TOP_PARTITION)/grd_partition_slow.lib \
                $(TOP_PARTITION)/grd_partition_fast.lib
 
-PARTITION_GDS_FILE = build/grd_partition/results/ihp-sg13g2/grd_partition/base/6_final.gds
+PARTITION_GDS_FILE = build/grd_partition/results/ihp-sg13g2/grd_partition/eco/6_final.gds
 ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_WORK)) \
            PARTITION_ABSTRACT=$(abspath $(TOP_PARTITION)) PARTITION_GDS=$(abspath $(PARTITION_GDS_FILE))
 TOP_STAGE = $(TOP_SCRIPTS)/stage.sh
 
 .PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-finish top-gds top-early
+
+# Slack of a stage's database with one corner loaded at a time, in TOP_WORK/reports.
+top_corner_reports = for corner in slow fast; do \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_corner_report.tcl) RUN_LOG_NAME_STEM=$(1)_report_$$corner \
+	    CORNERS=$$corner REPORT_ODB=$(abspath $(2)) REPORT_SDC=$(CURDIR)/constraints/grd_top.func.sdc \
+	    REPORT_OUT=$(abspath $(TOP_WORK))/$(1)_$$corner.txt $(3) || exit 1; \
+	done
 
 # stages
 # A stage reruns when the content of its inputs or of the stage before it changes.
@@ -51,20 +58,25 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb \
 	  -- $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/post_cts.tcl \
-	     $(TOP_SCRIPTS)/top_pre_cts.tcl $(TOP_SCRIPTS)/top_post_cts.tcl \
-	  -- $(ORFS_TOP) do-cts
+	     $(TOP_SCRIPTS)/top_pre_cts.tcl $(TOP_SCRIPTS)/top_post_cts.tcl $(TOP_SCRIPTS)/top_hold.tcl \
+	     $(TOP_SCRIPTS)/top_corner_report.tcl \
+	  -- bash -c '$(ORFS_TOP) do-cts && \
+	     $(ORFS_TOP) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_hold.tcl) RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast && \
+	     $(call top_corner_reports,4_cts,$(TOP_RESULTS)/4_cts.odb)'
 
 top-route: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb \
 	  -- $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS)/top_antenna.tcl \
-	  -- $(ORFS_TOP) do-route
+	  -- bash -c '$(ORFS_TOP) do-route NUM_CORES=8 && \
+	     $(call top_corner_reports,5_route,$(TOP_RESULTS)/5_route.odb)'
+
 
 top-finish: top-route
 	$(TOP_STAGE) $(TOP_STAMPS)/finish $(TOP_RESULTS)/6_final.odb \
 	  -- $(TOP_STAMPS)/route $(TOP_CONFIG) \
 	  -- $(ORFS_TOP) do-finish
 
-top-gds: top-finish
+top-gds: top-finish partition-eco
 	$(TOP_STAGE) $(TOP_STAMPS)/gds $(TOP_RESULTS)/6_final.gds \
 	  -- $(TOP_STAMPS)/finish $(TOP_CONFIG) $(PARTITION_GDS_FILE) \
 	  -- $(ORFS_TOP) do-gds

@@ -4,8 +4,8 @@ patience = 2
 
 [files]
 synth = "build/grd_partition/results/ihp-sg13g2/grd_partition/base/1_2_yosys.v"
-odb = "build/grd_partition/results/ihp-sg13g2/grd_partition/base/6_final.odb"
-gds = "build/grd_partition/results/ihp-sg13g2/grd_partition/base/6_final.gds"
+odb = "build/grd_partition/results/ihp-sg13g2/grd_partition/eco/6_final.odb"
+gds = "build/grd_partition/results/ihp-sg13g2/grd_partition/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -5,7 +5,7 @@ patience = 4
 # The top is placed on the partition's views from its clock tree until the partition is routed
 # (-D partition_views=cts).
 [vars]
-partition_views = "final"
+partition_views = "eco"
 
 [[mode]]
 name = "func"
@@ -23,7 +23,7 @@ model = ["tb/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv"]
 name = "grd_partition"
 lef = "build/grd_partition/views/$partition_views/grd_partition.lef"
 lib = { slow = "build/grd_partition/views/$partition_views/grd_partition_slow.lib", typical = "build/grd_partition/views/$partition_views/grd_partition_typ.lib", fast = "build/grd_partition/views/$partition_views/grd_partition_fast.lib" }
-gds = "build/grd_partition/results/ihp-sg13g2/grd_partition/base/6_final.gds"
+gds = "build/grd_partition/results/ihp-sg13g2/grd_partition/eco/6_final.gds"
 
 # scan chains are stitched by the flow; functional comparison and gate
 # simulation hold the test inputs inactive
