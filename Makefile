@@ -40,5 +40,28 @@ placed-netlists:
 	NETLIST_ODB=build/grd_top_cts/placed.odb NETLIST_OUT=$(PLACED_NETLISTS)/grd_top.v \
 	  openroad -no_init -exit flow/scripts/write_netlist.tcl
 
+# sign-off of both levels from the committed files
+# Every level is built to GDS and its hand-off views, the sign-off command runs whole on each, and
+# the project's own scripts run on the final layouts and netlists. Every step runs; the target
+# fails after the summary if any failed.
+SIGNOFF_DIR = $(BUILD)/signoff
+FINAL_TOP_NETLIST = $(BUILD)/grd_top/results/ihp-sg13g2/grd_top/base/6_final.v
+FINAL_PARTITION_NETLIST = $(BUILD)/grd_partition/results/ihp-sg13g2/grd_partition/eco/6_final.v
+signoff: partition-views-eco top-views
+	@mkdir -p $(SIGNOFF_DIR); : >$(SIGNOFF_DIR)/summary.txt; status=0; \
+	step() { name=$$1; shift; echo "=== $$name"; \
+	  if "$$@" >$(SIGNOFF_DIR)/$$name.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
+	  tail -n 3 $(SIGNOFF_DIR)/$$name.log; echo "$$result $$name" | tee -a $(SIGNOFF_DIR)/summary.txt; }; \
+	step signoff_partition $(SIGNOFF) run signoff/grd_partition.toml --out $(SIGNOFF_DIR)/grd_partition; \
+	step signoff_top $(SIGNOFF) run signoff/grd_top.toml --out $(SIGNOFF_DIR)/grd_top; \
+	step ir_sum python3 scripts/ir_sum.py $(SIGNOFF_DIR)/grd_top/report.json $(SIGNOFF_DIR)/grd_partition/report.json; \
+	step flat_timing $(MAKE) flat-timing; \
+	step clock_report $(MAKE) clock-report; \
+	step scan_shift $(MAKE) scan-shift TOP_NETLIST=$(FINAL_TOP_NETLIST) PARTITION_NETLIST=$(FINAL_PARTITION_NETLIST) \
+	  SCAN_DIR=$(BUILD)/scan_final; \
+	step four_state $(MAKE) four-state TOP_NETLIST=$(FINAL_TOP_NETLIST) PARTITION_NETLIST=$(FINAL_PARTITION_NETLIST) \
+	  FOUR_STATE_DIR=$(BUILD)/four_state_final; \
+	echo; cat $(SIGNOFF_DIR)/summary.txt; exit $$status
+
 clean:
 	rm -rf $(BUILD)/*

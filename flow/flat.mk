@@ -1,8 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLAT_WORK ?= build/flat
 FLAT_TOP_RESULTS ?= build/grd_top/results/ihp-sg13g2/grd_top/base
-FLAT_PARTITION_RESULTS ?= build/grd_partition/results/ihp-sg13g2/grd_partition/base
-FLAT_PARTITION_VIEW ?= build/grd_partition/views/final/grd_partition_slow.lib
+FLAT_PARTITION_RESULTS ?= build/grd_partition/results/ihp-sg13g2/grd_partition/eco
+FLAT_PARTITION_VIEW ?= build/grd_partition/views/eco/grd_partition_slow.lib
 
 # 6_final, or an earlier stage such as 4_cts, whose parasitics are estimated from placement
 FLAT_TOP_STAGE ?= 6_final
@@ -83,6 +83,9 @@ flat-timing: $(FLAT_INPUTS)
 	echo "top $(FLAT_TOP_STAGE)"; printf "%-6s %-5s %9s %9s %9s %9s\n" mode corner setup hold recovery removal; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  cat $(FLAT_WORK)/timing/$(mode)/$(corner)/row.txt 2>/dev/null || echo "$(mode) $(corner): did not run";)) \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  echo "recovery and removal by reset domain, $(mode) $(corner):"; \
+	  cat $(FLAT_WORK)/timing/$(mode)/$(corner)/reset_domains.txt 2>/dev/null || { echo "$(mode) $(corner): no table"; status=1; };)) \
 	exit $$status
 
 clock-report: $(FLAT_INPUTS)

@@ -93,13 +93,17 @@ partition-views: partition-gds
 	  -- bash -c '$(call partition_views,final,$(PARTITION_RESULTS)/6_final.odb,VIEW_SPEF=$(abspath $(PARTITION_RESULTS)/6_final.spef))'
 
 # The views after the ECO are the partition's hand-off views, and sign-off reads them. The top is
-# built on the views before it (final): the ECO moved no figure of the views by more than 8 ps,
+# built on the views before it (final): the ECO moved no figure of the views by more than 3 ps,
 # the largest being the partition's clock insertion (record partition-3).
 partition-views-eco: partition-eco
 	mkdir -p $(PARTITION_VIEWS)/eco
-	$(STAGE) $(PARTITION_STAMPS)/views_eco $(addprefix $(PARTITION_VIEWS)/eco/,$(VIEW_FILES)) \
-	  -- $(PARTITION_STAMPS)/eco constraints/grd_partition.func.sdc $(SCRIPTS)/partition_views.tcl \
-	  -- bash -c '$(call partition_views,eco,$(PARTITION_ECO)/6_final.odb,VIEW_SPEF=$(abspath $(PARTITION_ECO)/6_final.spef) FLOW_VARIANT=eco)'
+	$(STAGE) $(PARTITION_STAMPS)/views_eco $(addprefix $(PARTITION_VIEWS)/eco/,$(VIEW_FILES) $(HANDOFF_FILES)) \
+	  -- $(PARTITION_STAMPS)/eco $(PARTITION_SDC) $(SCRIPTS)/partition_views.tcl \
+	  -- bash -c '$(call partition_views,eco,$(PARTITION_ECO)/6_final.odb,VIEW_SPEF=$(abspath $(PARTITION_ECO)/6_final.spef) FLOW_VARIANT=eco) && \
+	     for kind in v gds spef; do cp $(PARTITION_ECO)/6_final.$$kind $(PARTITION_VIEWS)/eco/grd_partition.$$kind || exit 1; done && \
+	     cp $(PARTITION_SDC) $(PARTITION_VIEWS)/eco/'
+
+HANDOFF_FILES = grd_partition.v grd_partition.gds grd_partition.spef grd_partition.func.sdc grd_partition.shift.sdc
 
 # placed layout picture
 partition-picture: partition-place

@@ -19,7 +19,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspa
            PARTITION_ABSTRACT=$(abspath $(TOP_PARTITION)) PARTITION_GDS=$(abspath $(PARTITION_GDS_FILE))
 TOP_STAGE = $(TOP_SCRIPTS)/stage.sh
 
-.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-finish top-gds top-early
+.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-finish top-gds top-views top-early
 
 # Slack of a stage's database with one corner loaded at a time, in TOP_WORK/reports.
 top_corner_reports = for corner in slow fast; do \
@@ -64,22 +64,52 @@ top-cts: top-place
 	     $(ORFS_TOP) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_hold.tcl) RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast && \
 	     $(call top_corner_reports,4_cts,$(TOP_RESULTS)/4_cts.odb)'
 
+# Repair at global routing is left out: its repeaters on the long scan control nets along the
+# south edge fell over the partitions, where no row lies within the legalizer's reach, and the
+# stage stopped (DPL-0036, record top-4). What is left is mended on the routed layout.
 top-route: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb \
-	  -- $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS)/top_antenna.tcl \
-	  -- bash -c '$(ORFS_TOP) do-route NUM_CORES=8 && \
-	     $(call top_corner_reports,5_route,$(TOP_RESULTS)/5_route.odb)'
+	  -- $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS)/top_antenna.tcl $(TOP_SCRIPTS)/top_channels.tcl \
+	     $(TOP_SCRIPTS)/top_route_layers.tcl \
+	  -- $(ORFS_TOP) do-route NUM_CORES=8 SKIP_INCREMENTAL_REPAIR=1
 
 
 top-finish: top-route
 	$(TOP_STAGE) $(TOP_STAMPS)/finish $(TOP_RESULTS)/6_final.odb \
-	  -- $(TOP_STAMPS)/route $(TOP_CONFIG) \
-	  -- $(ORFS_TOP) do-finish
+	  -- $(TOP_STAMPS)/route $(TOP_CONFIG) $(TOP_SCRIPTS)/top_corner_report.tcl \
+	  -- bash -c '$(ORFS_TOP) do-finish NUM_CORES=8 && \
+	     $(call top_corner_reports,6_final,$(TOP_RESULTS)/6_final.odb,REPORT_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef))'
 
 top-gds: top-finish partition-eco
 	$(TOP_STAGE) $(TOP_STAMPS)/gds $(TOP_RESULTS)/6_final.gds \
 	  -- $(TOP_STAMPS)/finish $(TOP_CONFIG) $(PARTITION_GDS_FILE) \
 	  -- $(ORFS_TOP) do-gds
+
+# hand-off views
+# The top's views are written on the partition's hand-off views (after its ECO), one session a
+# corner, with the routed layout's extracted parasitics; with the GDS, the SPEF and the SDC of both
+# modes they make the top's hand-off set.
+TOP_HANDOFF = $(TOP_WORK)/views
+TOP_ECO_PARTITION = build/grd_partition/views/eco
+TOP_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist
+ORFS_TOP_VIEWS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(TOP_WORK)) \
+           PARTITION_ABSTRACT=$(abspath $(TOP_ECO_PARTITION)) PARTITION_GDS=$(abspath $(PARTITION_GDS_FILE)) \
+           TYP_LIB_FILES="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(TOP_SRAM_LIB)_typ_1p20V_25C.lib $(abspath $(TOP_ECO_PARTITION))/grd_partition_typ.lib"
+TOP_VIEW_FILES = grd_top_fast.lib grd_top_typ.lib grd_top_slow.lib grd_top.lef grd_top.v grd_top.gds grd_top.spef \
+                 grd_top.func.sdc grd_top.shift.sdc
+
+top-views: top-gds partition-views-eco
+	mkdir -p $(TOP_HANDOFF)
+	$(TOP_STAGE) $(TOP_STAMPS)/views $(addprefix $(TOP_HANDOFF)/,$(TOP_VIEW_FILES)) \
+	  -- $(TOP_STAMPS)/gds $(TOP_SDC) $(TOP_SCRIPTS)/top_views.tcl $(addprefix $(TOP_ECO_PARTITION)/,$(VIEW_FILES)) \
+	  -- bash -c 'for corner in fast typ slow; do \
+	       $(ORFS_TOP_VIEWS) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	         CORNERS=$$corner VIEW_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
+	         VIEW_SDC=$(CURDIR)/constraints/grd_top.func.sdc VIEW_DIR=$(abspath $(TOP_HANDOFF)) \
+	         $$([ $$corner = slow ] && echo VIEW_LEF=1) || exit 1; \
+	     done && cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/grd_top.gds && \
+	     cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/grd_top.spef && cp $(TOP_SDC) $(TOP_HANDOFF)/'
 
 # placed layout picture
 top-picture: top-place

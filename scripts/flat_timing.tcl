@@ -239,6 +239,46 @@ foreach group [sta::path_group_names] {
   }
 }
 
+# recovery and removal by reset domain
+# A domain is the startpoint of its reset paths: the rst_n port, a reset synchronizer's output
+# register or a soft reset register. Every recovery and removal endpoint is read, in the groups
+# that hold them.
+set domains {}
+foreach group [sta::path_group_names] {
+  if {$group ni {asynchronous {path delay}}} continue
+  foreach side {max min} {
+    foreach path_end [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1000000 \
+        -endpoint_path_count 1 -sort_by_slack] {
+      set kind [kind $path_end]
+      if {$kind ni {recovery removal}} continue
+      set key [list [get_full_name [get_property $path_end startpoint]] $kind]
+      set slack [get_property $path_end slack]
+      if {[dict exists $domains $key]} {
+        lassign [dict get $domains $key] worst count endpoint
+        incr count
+        if {$slack < $worst} {
+          set worst $slack
+          set endpoint [get_full_name [get_property $path_end endpoint]]
+        }
+        dict set domains $key [list $worst $count $endpoint]
+      } else {
+        dict set domains $key [list $slack 1 [get_full_name [get_property $path_end endpoint]]]
+      }
+    }
+  }
+}
+if {![dict size $domains]} {
+  fail "no recovery or removal path in $mode"
+}
+set table [open $out/reset_domains.txt w]
+puts $table [format "%-50s %-9s %9s %9s  %s" "reset domain (startpoint)" check slack endpoints "worst endpoint"]
+foreach key [lsort [dict keys $domains]] {
+  lassign $key start kind
+  lassign [dict get $domains $key] worst count endpoint
+  puts $table [format "%-50s %-9s %9.3f %9d  %s" $start $kind $worst $count $endpoint]
+}
+close $table
+
 # clock crossings
 set crossing_rows {}
 foreach pair $crossings {

@@ -7,6 +7,11 @@ patience = 4
 [vars]
 partition_views = "eco"
 
+[files]
+synth = "build/grd_top/results/ihp-sg13g2/grd_top/base/1_2_yosys.v"
+odb = "build/grd_top/results/ihp-sg13g2/grd_top/base/6_final.odb"
+gds = "build/grd_top/results/ihp-sg13g2/grd_top/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/grd_top.func.sdc"]

@@ -64,7 +64,15 @@ foreach edit $edits {
   set box [$iterm getBBox]
   set net [$iterm getNet]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_${kind}_$index]
-  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$sram getBBox] yMin] - 4 * $dbu}]
+  # beside the SRAM edge that holds the pin, so that the new cell's own wire stays short
+  set edge [$sram getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($pin_y - [$edge yMax]) < abs($pin_y - [$edge yMin])} {
+    set y [expr {[$edge yMax] + 2 * $dbu}]
+  } else {
+    set y [expr {[$edge yMin] - 6 * $dbu}]
+  }
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
   $inst setPlacementStatus PLACED
   set out [odb::dbNet_create $block eco_${kind}_${index}_net]
   $iterm disconnect
@@ -77,9 +85,22 @@ foreach edit $edits {
 global_connect
 detailed_placement
 check_placement -verbose
+set index 0
+foreach edit $edits {
+  lassign $edit iterm kind name
+  set inst [$block findInst eco_${kind}_$index]
+  lassign [$inst getLocation] x y
+  set box [$iterm getBBox]
+  utl::info FLW 992 [format "%s at (%.1f, %.1f), %.1f um from %s" [$inst getName] [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}] $name]
+  incr index
+}
 global_route -end_incremental
 
 set arguments [list -or_seed $::env(OR_SEED) -verbose 1 -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt]
+detailed_route {*}$arguments
+# A moved or longer wire can break an antenna rule again: repair and route once more.
+repair_antennas
 detailed_route {*}$arguments
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,3 +1,7 @@
+source [file join [file dirname [info script]] top_channels.tcl]
+# The flow reads FASTROUTE_TCL at the floorplan only, and global routing keeps what was set there.
+source [file join [file dirname [info script]] top_route_layers.tcl]
+
 # antenna diodes at the partition edges
 # The partition's abstract has no antenna values, so the router cannot see how much gate the
 # partition's inputs carry or how long the wires from its outputs run. Every partition input gets
