@@ -45,7 +45,7 @@ placed-netlists:
 # the project's own scripts run on the final layouts and netlists. Every step runs; the target
 # fails after the summary if any failed.
 SIGNOFF_DIR = $(BUILD)/signoff
-FINAL_TOP_NETLIST = $(BUILD)/grd_top/results/ihp-sg13g2/grd_top/base/6_final.v
+FINAL_TOP_NETLIST = $(BUILD)/grd_top/results/ihp-sg13g2/grd_top/eco/6_final.v
 FINAL_PARTITION_NETLIST = $(BUILD)/grd_partition/results/ihp-sg13g2/grd_partition/eco/6_final.v
 signoff: partition-views-eco top-views
 	@mkdir -p $(SIGNOFF_DIR); : >$(SIGNOFF_DIR)/summary.txt; status=0; \

@@ -2,12 +2,17 @@ source /opt/signoff/sdc.tcl
 
 # clocks
 # Every clock port runs at 25 MHz from the tester. scan_mode selects core_clk in the control
-# clock mux, so the control flops shift on core_clk and no control clock is declared.
+# clock mux, so the control flops shift on core_clk, behind the mux and the control tree, which
+# clock them about 1.8 ns after the core flops (record top-4). The mux output is declared as an
+# undivided clock of its own, ctrl_clk, so that the control ports and the control chain count
+# from the control flops' own mean arrival, as in functional mode.
 create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_generated_clock -name ctrl_clk -source [get_ports core_clk] -divide_by 1 \
+    [get_pins u_clock_divider/u_ctrl_clock_mux/u_mux/X]
 create_clock -name sample_clk -period 40.0 [get_ports sample_clk]
 create_clock -name pixel_clk -period 40.0 [get_ports pixel_clk]
-set_clock_uncertainty -setup 1.2 [get_clocks {core_clk sample_clk pixel_clk}]
-set_clock_uncertainty -hold 0.05 [get_clocks {core_clk sample_clk pixel_clk}]
+set_clock_uncertainty -setup 1.2 [get_clocks {core_clk ctrl_clk sample_clk pixel_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {core_clk ctrl_clk sample_clk pixel_clk}]
 
 # tester clock, which launches rst_n
 create_clock -name test_clk -period 40.0
@@ -36,16 +41,22 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # scan chains
-# Chains 0 to 5 shift on core_clk, the partitions' through their open gates and the control
-# chain through the clock mux. The tester gets a quarter of the shift period on each side.
+# Chains 0 to 4 shift on core_clk, the partitions' through their open gates, and chain 5 on
+# ctrl_clk, core_clk through the clock mux. The tester gets a quarter of the shift period on each
+# side.
 set outside [at_mean_arrival core_clk]
-set core_chains {0 1 2 3 4 5}
+set core_chains {0 1 2 3 4}
 set scan_inputs [get_ports [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]
 set scan_outputs [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
 set_input_delay {*}$outside -max 10.0 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 10.0 $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
+set outside [at_mean_arrival ctrl_clk]
+set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[5]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[5]}]
+set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[5]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[5]}]
 set outside [at_mean_arrival sample_clk]
 set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[6]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[6]}]
@@ -59,7 +70,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 
 # functional ports
 # They keep their functional budgets against the shift clocks, so that every port path is
-# constrained in this mode too. The control flops answer the AXI port on core_clk here.
+# constrained in this mode too. The control flops answer the AXI port on ctrl_clk here, which
+# is core_clk through the clock mux.
 set sample_inputs [get_ports {sample_data[*] sample_valid}]
 set_input_delay -clock sample_clk -max 22.0 $sample_inputs
 set_input_delay -clock sample_clk -min 2.0 $sample_inputs
@@ -74,7 +86,7 @@ set pixel_outputs [get_ports {pix_data[*] pix_valid pix_last}]
 set_output_delay {*}$outside -max 6.0 $pixel_outputs
 set_output_delay {*}$outside -min 0.0 $pixel_outputs
 
-set outside [at_mean_arrival core_clk]
+set outside [at_mean_arrival ctrl_clk]
 set axi_inputs [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*]
     axi_bready axi_arvalid axi_araddr[*] axi_rready}]
 set_input_delay {*}$outside -max 8.0 $axi_inputs
@@ -83,6 +95,7 @@ set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_a
     axi_rvalid axi_rdata[*] axi_rresp[*]}]
 set_output_delay {*}$outside -max 8.0 $axi_outputs
 set_output_delay {*}$outside -min 0.0 $axi_outputs
+set outside [at_mean_arrival core_clk]
 set_output_delay {*}$outside -max 3.0 [get_ports ctrl_phase]
 set_output_delay {*}$outside -min 0.0 [get_ports ctrl_phase]
 
@@ -96,7 +109,7 @@ set_input_delay -clock test_clk 20.0 [get_ports rst_n]
 # crossings, core against sample and pixel
 # No chain crosses from one clock to another. The functional crossings stay behind their
 # synchronizers and keep the functional bound of one core period.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {sample_clk pixel_clk}]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {sample_clk pixel_clk}]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {sample_clk pixel_clk}] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks {sample_clk pixel_clk}] -to [get_clocks core_clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {core_clk ctrl_clk}] -to [get_clocks {sample_clk pixel_clk}]
+set_false_path -hold -from [get_clocks {core_clk ctrl_clk}] -to [get_clocks {sample_clk pixel_clk}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {sample_clk pixel_clk}] -to [get_clocks {core_clk ctrl_clk}]
+set_false_path -hold -from [get_clocks {sample_clk pixel_clk}] -to [get_clocks {core_clk ctrl_clk}]

@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLAT_WORK ?= build/flat
-FLAT_TOP_RESULTS ?= build/grd_top/results/ihp-sg13g2/grd_top/base
+FLAT_TOP_RESULTS ?= build/grd_top/results/ihp-sg13g2/grd_top/eco
 FLAT_PARTITION_RESULTS ?= build/grd_partition/results/ihp-sg13g2/grd_partition/eco
 FLAT_PARTITION_VIEW ?= build/grd_partition/views/eco/grd_partition_slow.lib
 

@@ -1,5 +1,5 @@
 # shift through every scan chain of the gate netlists at 25 MHz
-TOP_NETLIST ?= $(BUILD)/grd_top/results/ihp-sg13g2/grd_top/base/6_final.v
+TOP_NETLIST ?= $(BUILD)/grd_top/results/ihp-sg13g2/grd_top/eco/6_final.v
 PARTITION_NETLIST ?= $(BUILD)/grd_partition/results/ihp-sg13g2/grd_partition/eco/6_final.v
 SCAN_LEVEL ?= top
 SCAN_DIR ?= $(BUILD)/scan

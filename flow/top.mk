@@ -19,7 +19,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspa
            PARTITION_ABSTRACT=$(abspath $(TOP_PARTITION)) PARTITION_GDS=$(abspath $(PARTITION_GDS_FILE))
 TOP_STAGE = $(TOP_SCRIPTS)/stage.sh
 
-.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-finish top-gds top-views top-early
+.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-finish top-eco top-gds top-views top-early
 
 # Slack of a stage's database with one corner loaded at a time, in TOP_WORK/reports.
 top_corner_reports = for corner in slow fast; do \
@@ -47,7 +47,8 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_STAGE) $(TOP_STAMPS)/place $(TOP_WORK)/placed.odb \
 	  -- $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/top_scan_stitch.tcl \
-	     $(TOP_SCRIPTS)/top_pins.tcl $(TOP_SCRIPTS)/top_place_repair.tcl $(TOP_SCRIPTS)/top_report.tcl \
+	     $(TOP_SCRIPTS)/top_pins.tcl $(TOP_SCRIPTS)/top_place_repair.tcl $(TOP_SCRIPTS)/top_legal.tcl \
+	     $(TOP_SCRIPTS)/top_report.tcl \
 	  -- bash -c '$(ORFS_TOP) do-place && cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb && \
 	     for sdc in $(TOP_SDC); do \
 	       $(ORFS_TOP) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_report.tcl) \
@@ -70,7 +71,7 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_STAGE) $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb \
 	  -- $(TOP_STAMPS)/cts $(TOP_CONFIG) $(TOP_SCRIPTS)/top_antenna.tcl $(TOP_SCRIPTS)/top_channels.tcl \
-	     $(TOP_SCRIPTS)/top_route_layers.tcl \
+	     $(TOP_SCRIPTS)/top_route_layers.tcl $(TOP_SCRIPTS)/top_legal.tcl \
 	  -- $(ORFS_TOP) do-route NUM_CORES=8 SKIP_INCREMENTAL_REPAIR=1
 
 
@@ -80,10 +81,27 @@ top-finish: top-route
 	  -- bash -c '$(ORFS_TOP) do-finish NUM_CORES=8 && \
 	     $(call top_corner_reports,6_final,$(TOP_RESULTS)/6_final.odb,REPORT_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef))'
 
-top-gds: top-finish partition-eco
-	$(TOP_STAGE) $(TOP_STAMPS)/gds $(TOP_RESULTS)/6_final.gds \
-	  -- $(TOP_STAMPS)/finish $(TOP_CONFIG) $(PARTITION_GDS_FILE) \
-	  -- $(ORFS_TOP) do-gds
+# ECO on the routed top, in a flow variant of its own: partition and SRAM inputs short of hold
+# get a delay cell beside the pin, SRAM pins over their slew or load limits a buffer, and only
+# those nets are rerouted. Its result is the top's final layout.
+TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/grd_top/eco
+ORFS_TOP_ECO = $(ORFS_TOP) FLOW_VARIANT=eco
+top-eco: top-finish
+	$(TOP_STAGE) $(TOP_STAMPS)/eco $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.spef $(TOP_ECO)/6_final.v \
+	  -- $(TOP_STAMPS)/finish $(TOP_CONFIG) $(TOP_SCRIPTS)/top_eco.tcl constraints/grd_top.func.sdc \
+	     $(TOP_SCRIPTS)/top_corner_report.tcl \
+	  -- bash -c 'rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO) && \
+	     cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/ && \
+	     $(ORFS_TOP_ECO) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=8 \
+	       ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) ECO_SDC=$(CURDIR)/constraints/grd_top.func.sdc \
+	       ECO_HOLD_MARGIN=0.05 ECO_SLEW_LIMIT=0.54 ECO_LOAD_LIMIT=0.058 && \
+	     $(ORFS_TOP_ECO) do-6_report NUM_CORES=8 && \
+	     $(call top_corner_reports,6_eco,$(TOP_ECO)/6_final.odb,REPORT_SPEF=$(abspath $(TOP_ECO)/6_final.spef))'
+
+top-gds: top-eco partition-eco
+	$(TOP_STAGE) $(TOP_STAMPS)/gds $(TOP_ECO)/6_final.gds \
+	  -- $(TOP_STAMPS)/eco $(TOP_CONFIG) $(PARTITION_GDS_FILE) \
+	  -- $(ORFS_TOP_ECO) do-gds
 
 # hand-off views
 # The top's views are written on the partition's hand-off views (after its ECO), one session a
@@ -105,11 +123,11 @@ top-views: top-gds partition-views-eco
 	  -- $(TOP_STAMPS)/gds $(TOP_SDC) $(TOP_SCRIPTS)/top_views.tcl $(addprefix $(TOP_ECO_PARTITION)/,$(VIEW_FILES)) \
 	  -- bash -c 'for corner in fast typ slow; do \
 	       $(ORFS_TOP_VIEWS) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-	         CORNERS=$$corner VIEW_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) \
+	         CORNERS=$$corner VIEW_ODB=$(abspath $(TOP_ECO)/6_final.odb) VIEW_SPEF=$(abspath $(TOP_ECO)/6_final.spef) \
 	         VIEW_SDC=$(CURDIR)/constraints/grd_top.func.sdc VIEW_DIR=$(abspath $(TOP_HANDOFF)) \
 	         $$([ $$corner = slow ] && echo VIEW_LEF=1) || exit 1; \
-	     done && cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/grd_top.gds && \
-	     cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/grd_top.spef && cp $(TOP_SDC) $(TOP_HANDOFF)/'
+	     done && cp $(TOP_ECO)/6_final.gds $(TOP_HANDOFF)/grd_top.gds && \
+	     cp $(TOP_ECO)/6_final.spef $(TOP_HANDOFF)/grd_top.spef && cp $(TOP_SDC) $(TOP_HANDOFF)/'
 
 # placed layout picture
 top-picture: top-place

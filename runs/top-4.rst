@@ -101,3 +101,55 @@ lies within the legalizer's reach (DPL-0036), and the stage stopped. The route
 stage now leaves that repair out (SKIP_INCREMENTAL_REPAIR), and what it would
 have mended (20 slew, 36 capacitance and 4 fanout violations, read with
 global-route parasitics) is left to the routed layout.
+
+Routed layout
+=============
+
+The route stage was then run again from the same clock tree (commit 0f52ea7,
+eight threads). Global routing converged with no overflow (25.2% of the
+resources used), antenna repair at global routing went from 301 to 0
+violations, and the detailed router ended with no violation after its
+antenna round, in 15 minutes. Finish wrote the layout with 63,878 cells
+(1,072,530 um2), 140,097 fill cells and 929 antenna diodes.
+
+Read with one corner loaded at a time and the extracted parasitics
+(``make top-finish``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - hold TNS (ns)
+   * - slow
+     - +0.053
+     - -0.095
+     - -0.152
+   * - fast
+     - +5.054
+     - -0.095
+     - -0.336
+
+Every hold miss is at a partition input: 13 pins at the fast corner, from
+-0.096 ns at ``u_partition3/acc_addr[30]`` (its capture clock runs through
+the ten feed buffers of partition 3) to 0, and 2 at the slow corner. The same
+reads found what the flow's own repair had not mended:
+
+- 65 electrical misses at the slow corner. The worst, up to 8.7 ns of slew
+  against 2.5 ns, are on the ``scan_mode`` net and the reset bypass gates
+  behind it: under the functional case analysis the net is a constant, and
+  repair leaves it alone. The partition diodes of the south-edge scan pins
+  stood at the strip, 2 mm from their pins, and drew those nets up the
+  channels. The diodes also took nets into several partitions over the
+  fanout limit of 8 (up to 12), and the four clock leaves that the weight
+  SRAMs hang on reached a fanout of 10 and 11.
+- Slew of up to 1.07 ns at four data inputs of weight SRAM 0 (limit
+  0.595 ns), and 70 fF on one of its outputs (limit 64 fF).
+- In shift mode, hold misses of up to -1.4 ns (slow) at the control flops
+  behind the AXI inputs: the shift constraints timed those ports against the
+  mean arrival of ``core_clk``, while the control flops are clocked through
+  the clock mux and the control tree, 1.8 ns later.
+
+These are the causes that top-5 answers. No GDS or sign-off run was made of
+this layout.

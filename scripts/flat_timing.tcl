@@ -254,13 +254,13 @@ foreach group [sta::path_group_names] {
       set key [list [get_full_name [get_property $path_end startpoint]] $kind]
       set slack [get_property $path_end slack]
       if {[dict exists $domains $key]} {
-        lassign [dict get $domains $key] worst count endpoint
+        lassign [dict get $domains $key] domain_slack count endpoint
         incr count
-        if {$slack < $worst} {
-          set worst $slack
+        if {$slack < $domain_slack} {
+          set domain_slack $slack
           set endpoint [get_full_name [get_property $path_end endpoint]]
         }
-        dict set domains $key [list $worst $count $endpoint]
+        dict set domains $key [list $domain_slack $count $endpoint]
       } else {
         dict set domains $key [list $slack 1 [get_full_name [get_property $path_end endpoint]]]
       }
@@ -274,8 +274,8 @@ set table [open $out/reset_domains.txt w]
 puts $table [format "%-50s %-9s %9s %9s  %s" "reset domain (startpoint)" check slack endpoints "worst endpoint"]
 foreach key [lsort [dict keys $domains]] {
   lassign $key start kind
-  lassign [dict get $domains $key] worst count endpoint
-  puts $table [format "%-50s %-9s %9.3f %9d  %s" $start $kind $worst $count $endpoint]
+  lassign [dict get $domains $key] domain_slack count endpoint
+  puts $table [format "%-50s %-9s %9.3f %9d  %s" $start $kind $domain_slack $count $endpoint]
 }
 close $table
 
@@ -327,7 +327,9 @@ set row [format "%-6s %-5s" $mode $corner]
 set endpoints {}
 foreach kind {setup hold recovery removal} {
   if {![dict exists $worst $kind]} {
+    # every mode of this design has paths of all four kinds: none found is a failure
     append row [format " %9s" none]
+    lappend failed "no $kind path found"
     continue
   }
   lassign [dict get $worst $kind] slack from to group

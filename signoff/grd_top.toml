@@ -9,8 +9,8 @@ partition_views = "eco"
 
 [files]
 synth = "build/grd_top/results/ihp-sg13g2/grd_top/base/1_2_yosys.v"
-odb = "build/grd_top/results/ihp-sg13g2/grd_top/base/6_final.odb"
-gds = "build/grd_top/results/ihp-sg13g2/grd_top/base/6_final.gds"
+odb = "build/grd_top/results/ihp-sg13g2/grd_top/eco/6_final.odb"
+gds = "build/grd_top/results/ihp-sg13g2/grd_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,6 +2,45 @@
 # Each SRAM clock pin joins the leaf net of the flop nearest to the SRAM among those that take
 # its read data, so the SRAM and its capture share one leaf buffer.
 set block [ord::get_db_block]
+# The pins hang on a buffer of their own beside the SRAM, a copy of the leaf's buffer driven from
+# the net that drives the leaf, so the SRAM is clocked at the leaf's depth and the leaf keeps its
+# fanout of 8: with the pins on the leaf itself it reached 10 and 11, over the limit of 8
+# (record top-4).
+set ::sram_clock_nets {}
+proc ::sram_clock_net {block sram name leaf} {
+  if {[dict exists $::sram_clock_nets [$leaf getName]]} {
+    return [dict get $::sram_clock_nets [$leaf getName]]
+  }
+  set driver {}
+  foreach term [$leaf getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq {}} {
+    utl::error FLW 977 "leaf net [$leaf getName] has no driving buffer"
+  }
+  set parent [[$driver findITerm A] getNet]
+  set index [dict size $::sram_clock_nets]
+  set buffer [odb::dbInst_create $block [$driver getMaster] sram_clock_buffer$index]
+  set box [[$sram findITerm $name] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$sram getBBox] yMin] - 8 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_buffer${index}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  set loads 0
+  foreach term [$parent getITerms] {
+    if {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  utl::info FLW 978 "[$buffer getName] beside [$sram getName], driven from [$parent getName] ([expr {$loads}] loads)"
+  dict set ::sram_clock_nets [$leaf getName] $net
+  return $net
+}
 foreach item $::sram_clock_pins {
   lassign $item inst name root
   set sram_box [$inst getBBox]
@@ -55,27 +94,27 @@ foreach item $::sram_clock_pins {
     }
     [$inst findITerm $name] connect $best
   } else {
-    [$inst findITerm $name] connect [$best getNet]
+    [$inst findITerm $name] connect [::sram_clock_net $block $inst $name [$best getNet]]
   }
   utl::info FLW 972 "[$inst getName]/$name on [[[$inst findITerm $name] getNet] getName]"
 }
 
 # partition clock feeds
-# Each partition clock gate is fed from the nearest buffer of the tree's trunk (its root and
-# first-level buffers), through a chain of buf_16 at most 150 um apart, and drives the partition's
-# clock pin through a buf_8, since the gate's own drive took 0.38 ns (fast) into the pin. This
-# pulls the partitions' flops towards the top's register latency; the rest of the difference is
-# left to hold repair.
+# Each partition clock gate is fed from the root buffer of the tree through a chain of
+# PARTITION_FEED_STAGES buf_16, spaced evenly from the root to the gate, and drives the partition's
+# clock pin through a buf_8, since the gate's own drive took 0.38 ns (fast) into the pin. Every
+# chain has the same number of stages, so the four partitions are clocked together whatever their
+# distance from the root; fed from the nearest trunk buffer instead, partition 3 (1,549 um, 10
+# buffers) was clocked 2.1 ns (slow) after partition 1 (270 um, 1 buffer), against the 0.8 ns of
+# skew that the clock budgets allow (record top-4). Ten stages reach the outer partitions at
+# about 250 um spacing and bring the partitions' flops, with their own insertion of 1.4 to 1.6 ns
+# (slow), to about the mean arrival of the top's registers.
 set dbu [$block getDbUnitsPerMicron]
-set trunk {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_(0|1_[0-9]+_[0-9]+)_core_clk$} [$inst getName]]} {
-    lappend trunk $inst
-  }
+set root [$block findInst clkbuf_0_core_clk]
+if {$root eq "NULL"} {
+  utl::error FLW 975 "no root buffer of core_clk found"
 }
-if {![llength $trunk]} {
-  utl::error FLW 975 "no trunk buffers of core_clk found"
-}
+set stages [expr {[info exists ::env(PARTITION_FEED_STAGES)] ? $::env(PARTITION_FEED_STAGES) : 10}]
 proc ::feed_buffer {block master name x y in_net} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
@@ -87,24 +126,33 @@ proc ::feed_buffer {block master name x y in_net} {
   return $out
 }
 set index 0
+lassign [$root getLocation] bx by
 foreach item $::partition_gate_pins {
   lassign $item gate partition old
   lassign [$gate getLocation] gx gy
-  set best {}
-  foreach buffer $trunk {
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $gx) + abs($by - $gy)}]
-    if {$best eq {} || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
+  # down from the root to a lane 100 um above the partitions, below the weight SRAMs, along it,
+  # and down to the gate, so that no buffer stands over an SRAM or a partition
+  set lane [expr {min($by, $gy + 100 * $dbu)}]
+  set legs [list [list $bx $by $bx $lane] [list $bx $lane $gx $lane] [list $gx $lane $gx $gy]]
+  set distance 0
+  foreach leg $legs {
+    lassign $leg x0 y0 x1 y1
+    set distance [expr {$distance + abs($x1 - $x0) + abs($y1 - $y0)}]
   }
-  lassign [$best getLocation] bx by
-  set net [[$best findITerm X] getNet]
-  set steps [expr {max(1, int(ceil($best_distance / (150.0 * $dbu))))}]
-  for {set step 1} {$step < $steps} {incr step} {
-    set x [expr {round($bx + ($gx - $bx) * double($step) / $steps)}]
-    set y [expr {round($by + ($gy - $by) * double($step) / $steps)}]
+  set net [[$root findITerm X] getNet]
+  for {set step 1} {$step <= $stages} {incr step} {
+    set along [expr {$distance * double($step) / ($stages + 1)}]
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$along <= $length} {
+        set fraction [expr {$length > 0 ? $along / double($length) : 0.0}]
+        set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+        set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+        break
+      }
+      set along [expr {$along - $length}]
+    }
     set net [::feed_buffer $block sg13g2_buf_16 partition_feed${index}_$step $x $y $net]
   }
   [$gate findITerm CLK] connect $net
@@ -114,7 +162,8 @@ foreach item $::partition_gate_pins {
   $pin disconnect
   set out [::feed_buffer $block sg13g2_buf_8 partition_clock_buffer$index $gx $gy $gclk]
   $pin connect $out
-  utl::info FLW 976 "[$partition getName]: gate fed from [$best getName], [expr {$best_distance / $dbu}] um, [expr {$steps - 1}] buffers"
+  utl::info FLW 976 [format "%s: gate fed from %s, %.0f um, %d buffers" [$partition getName] [$root getName] \
+    [expr {$distance / double($dbu)}] $stages]
   incr index
 }
 global_connect
