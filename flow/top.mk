@@ -94,7 +94,7 @@ top-eco: top-finish
 	     cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/ && \
 	     $(ORFS_TOP_ECO) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=8 \
 	       ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) ECO_SDC=$(CURDIR)/constraints/grd_top.func.sdc \
-	       ECO_HOLD_MARGIN=0.05 ECO_SLEW_LIMIT=0.54 ECO_LOAD_LIMIT=0.058 && \
+	       ECO_HOLD_MARGIN=0.05 ECO_SLEW_LIMIT=0.54 ECO_LOAD_LIMIT=0.058 ECO_SETUP_MARGIN=0.2 && \
 	     $(ORFS_TOP_ECO) do-6_report NUM_CORES=8 && \
 	     $(call top_corner_reports,6_eco,$(TOP_ECO)/6_final.odb,REPORT_SPEF=$(abspath $(TOP_ECO)/6_final.spef))'
 

@@ -6,11 +6,13 @@ patience = 4
 # (-D partition_views=cts).
 [vars]
 partition_views = "eco"
+# the flow variant of the top's final layout
+top_variant = "eco"
 
 [files]
 synth = "build/grd_top/results/ihp-sg13g2/grd_top/base/1_2_yosys.v"
-odb = "build/grd_top/results/ihp-sg13g2/grd_top/eco/6_final.odb"
-gds = "build/grd_top/results/ihp-sg13g2/grd_top/eco/6_final.gds"
+odb = "build/grd_top/results/ihp-sg13g2/grd_top/$top_variant/6_final.odb"
+gds = "build/grd_top/results/ihp-sg13g2/grd_top/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -55,7 +57,8 @@ output_ns = [0.0, 3.0]
 name = "ctrl_phase"
 output_ns = [0.0, 3.0]
 
-# shift, with the functional budgets on the functional ports
+# shift, with the functional budgets on the functional ports; the sample port is source-synchronous
+# and counts from the clock at the pin, as in func, and rst_n from the tester's own clock edge
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -66,11 +69,13 @@ output_ns = [0.0, 10.0]
 name = "sample_*"
 modes = ["shift"]
 input_ns = [2.0, 22.0]
+against = "pin"
 
 [[timing.port]]
 name = "deflect_*"
 modes = ["shift"]
 output_ns = [0.0, 22.0]
+against = "pin"
 
 [[timing.port]]
 name = "pix_*"
@@ -89,3 +94,58 @@ output_ns = [0.0, 8.0]
 name = "rst_n"
 modes = ["shift"]
 input_ns = [20.0, 20.0]
+against = "pin"
+
+# port bits that the interface leaves unused (interface description, AXI4-Lite slave): registers
+# are 32-bit words, so the two low address bits are not decoded, and the slave answers OKAY or
+# SLVERR, whose low response bit is 0
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "word addresses: the two low address bits are not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only"
+
+# clock-domain crossings (specification, Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_fifo.write_gray", "u_sample_fifo.read_gray", "u_pixel_fifo.write_gray", "u_pixel_fifo.read_gray",
+        "u_sample_fifo.write_binary[3]", "u_sample_fifo.read_binary[3]", "u_pixel_fifo.write_binary[5]",
+        "u_pixel_fifo.read_binary[5]"]
+reason = "FIFO Gray pointers into two-stage synchronizers; the top bit of each binary pointer is the top bit of its Gray code, and synthesis merged the two registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_field_control.start_toggle"]
+gated_by = ["sample_clear"]
+reason = "field start toggle into the sample domain; the generator clear empties the synchronizer so that a toggle caught before a sample soft reset starts no field after it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sample_domain.done_toggle", "u_sample_domain.idle", "sample_alive", "pixel_alive"]
+reason = "field done toggle and domain state into the core, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_field_control.field_*"]
+to = ["u_sample_domain.*"]
+reason = "field registers, written before the start toggle and held through the field; the sample domain takes them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.storage", "u_pixel_fifo.storage"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_regs.soft_reset_sample", "u_regs.soft_reset_pixel"]
+modes = ["func"]
+reason = "rst_n and the soft resets assert each domain's reset asynchronously, and its two-stage synchronizer releases it on the domain's clock; the sample soft reset also clears the generator through its pulse synchronizer"
+
+# power on the workload with the sample clock at its signed-off period of 50 ns; the bench's
+# own workload run keeps the 40 ns of its case, which the throughput figures come from
+[power]
+workload = "test=workload +sample_ns=50"

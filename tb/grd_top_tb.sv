@@ -657,7 +657,13 @@ module grd_top_tb;
 
   // Sets the detector and the expected code sequence, then writes START.
   task automatic start_field(input int index);
+    real sample_ns;
     sample_half = real'(rec(index, W_SAMPLE_PERIOD)) / 2.0;
+    // +sample_ns runs the sample clock at the given period instead, for the power run at the
+    // period that sign-off times (50 ns)
+    if ($value$plusargs("sample_ns=%f", sample_ns)) begin
+      sample_half = sample_ns / 2.0;
+    end
     detector_mode = int'(rec(index, W_VALID_MODE));
     detector_blank = rec(index, W_BLANK);
     run_queue.push_back(index);

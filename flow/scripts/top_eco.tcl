@@ -1,17 +1,24 @@
-# ECO on the routed top: macro pins short of hold or over their electrical limits
-# After routing, the top read hold misses of up to 0.096 ns at partition inputs (fast and slow
-# corners), where the repair before routing had left 0.1 ns, and slew and capacitance misses at
-# weight SRAM pins (record top-4). This stage reads the routed layout's extracted parasitics
-# with the project's functional constraints at the slow and fast corners, and mends:
-# - each partition or SRAM input under ECO_HOLD_MARGIN of hold: a delay cell in front of the pin,
-#   the smallest that covers the shortfall, if the pin's setup slack at the slow corner leaves
-#   room for it;
-# - each SRAM input whose slew is above ECO_SLEW_LIMIT: a buffer in front of the pin;
-# - each SRAM output whose load is above ECO_LOAD_LIMIT (pF; the SRAM's limit is 0.064): a buffer
-#   behind the pin that takes its load.
-# Every new cell stands beside the macro edge that holds the pin. Only the touched nets are
-# rerouted. With ECO_DRY set, the session only lists the pins. Paths of the control clock are
-# left out: with two corners loaded, its latency mixes them (record top-3).
+# ECO on the routed top
+# After routing, one-corner reads found hold misses at partition inputs, where the repair before
+# routing had left 0.1 ns, slew and load misses at weight SRAM pins (record top-4), and setup and
+# electrical misses of their own (record top-5). This stage reads the routed layout's extracted
+# parasitics with the project's functional constraints at the slow and fast corners, and, in
+# this order:
+# - mends setup misses at the slow corner by sizing cells in place, with ECO_SETUP_MARGIN; no
+#   buffers are added or removed, so the repair's hold cells stay (top-5 routed 0.36 ns short on
+#   a weight bank adder that carries two of them);
+# - swaps each driver over its capacitance limit, or driving a pin over its slew limit, for a
+#   larger one of its kind;
+# - puts a delay cell in front of each partition or SRAM input, and each other hold endpoint,
+#   under ECO_HOLD_MARGIN of hold, the smallest that covers the shortfall, if the pin's setup
+#   slack at the slow corner leaves room for it;
+# - puts a buffer in front of each SRAM input whose slew is above ECO_SLEW_LIMIT, and behind each
+#   SRAM output whose load is above ECO_LOAD_LIMIT (pF; the SRAM's limit is 0.064).
+# New cells stand beside the macro edge that holds the pin, or on the endpoint's cell; cells that
+# keep their master and place are locked while the new and resized ones are legalized. Only the
+# nets of new, resized or moved cells are rerouted. With ECO_DRY set, the session only lists what
+# it would change. Paths to and from the control clock are left out: with two corners loaded,
+# its latency mixes them (record top-3).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
@@ -25,17 +32,71 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set slew_limit $::env(ECO_SLEW_LIMIT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# Paths to and from the control clock are left out of this session's repairs: with two corners
+# loaded, its latency mixes them (record top-3), and one-corner reads give them ns to spare.
+set_false_path -setup -from [get_clocks ctrl_clk]
+set_false_path -setup -to [get_clocks ctrl_clk]
+set_false_path -hold -from [get_clocks ctrl_clk]
+set_false_path -hold -to [get_clocks ctrl_clk]
 report_worst_slack -min
 report_worst_slack -max
 
+# electrical limits: top-5 routed with 2-pin nets of up to 1.3 mm between placement's repair
+# buffers, over their drivers' capacitance limits (754 fF on a buf_2 whose limit is 600). Each
+# driver over its capacitance limit, or driving a pin over its slew limit, is swapped for the next
+# sizes of its kind until the larger cell has at least twice the drive (buf_1 and buf_2 to buf_8).
+# Repair by buffering (repair_design) stops on the routed layout (RSZ-0074).
+set drivers {}
+foreach check {-max_slew -max_capacitance} {
+  # the body runs inside with_output_to_variable's own scope, so the check is put in by value
+  sta::with_output_to_variable report "report_check_types $check -violators"
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {![[$cell getMaster] isBlock] && $cell ni $drivers} {
+        lappend drivers $cell
+      }
+    }
+  }
+}
+utl::info FLW 989 "[llength $drivers] drivers over their electrical limits"
+
 # delay cells, smallest first, with their delay at light load at the fast and slow corners (ns,
 # from the kit's Liberty tables)
-set delay_cells {
+set ::eco_delay_cells {
   {sg13g2_dlygate4sd1_1 0.08 0.25}
   {sg13g2_dlygate4sd2_1 0.12 0.33}
   {sg13g2_dlygate4sd3_1 0.24 0.60}
 }
+# the smallest delay cell that covers a hold shortfall, or {} where setup leaves no room for it
+proc ::eco_delay_cell {hold setup hold_margin} {
+  set chosen {}
+  foreach item $::eco_delay_cells {
+    if {[lindex $item 1] >= $hold_margin - $hold} {
+      set chosen $item
+      break
+    }
+  }
+  if {$chosen eq {}} {
+    set chosen [lindex $::eco_delay_cells end]
+  }
+  if {$setup ne "" && $setup <= [lindex $chosen 2] + 0.2} {
+    return {}
+  }
+  return [lindex $chosen 0]
+}
 
+# macro pins
 set edits {}
 set macros [get_cells -hierarchical -filter "ref_name == grd_partition || ref_name == RM_IHPSG13_2P_1024x32_c2_bm_bist"]
 foreach cell $macros {
@@ -43,50 +104,49 @@ foreach cell $macros {
   foreach pin [get_pins -of_objects $cell] {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [get_property $pin direction] ne "input"} {
       continue
     }
-    set direction [get_property $pin direction]
-    if {$direction eq "input"} {
-      if {[get_property $pin is_register_clock]} {
-        continue
+    if {[get_property $pin is_register_clock]} {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    set slew [get_property $pin slew_max]
+    if {$hold ne "" && $hold < $hold_margin} {
+      set master [::eco_delay_cell $hold $setup $hold_margin]
+      if {$master ne {}} {
+        lappend edits [list $iterm hold $master [get_full_name $pin] $hold $setup $slew]
+      } else {
+        utl::warn FLW 993 [format "%s: hold slack %.3f ns left, setup slack %.3f ns too small" [get_full_name $pin] $hold $setup]
       }
-      set hold [get_property $pin slack_min]
-      set setup [get_property $pin slack_max]
-      set slew [get_property $pin slew_max]
-      if {$hold ne "" && $hold < $hold_margin} {
-        # paths of the control clock are judged in a session with one corner, not here
-        set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
-        if {$path ne "" && "ctrl_clk" in [list [get_name [get_property $path startpoint_clock]] \
-              [get_name [get_property $path endpoint_clock]]]} {
-          utl::info FLW 994 [format "%s: hold slack %.3f ns on a control clock path, left out" [get_full_name $pin] $hold]
-          continue
-        }
-        set need [expr {$hold_margin - $hold}]
-        set chosen {}
-        foreach item $delay_cells {
-          lassign $item master fast slow
-          if {$fast >= $need} {
-            set chosen $item
-            break
-          }
-        }
-        if {$chosen eq {}} {
-          set chosen [lindex $delay_cells end]
-        }
-        lassign $chosen master fast slow
-        if {$setup eq "" || $setup > $slow + 0.2} {
-          lappend edits [list $iterm hold $master [get_full_name $pin] $hold $setup $slew]
-        } else {
-          utl::warn FLW 993 [format "%s: hold slack %.3f ns left, setup slack %.3f ns too small for %s" \
-            [get_full_name $pin] $hold $setup $master]
-        }
-      } elseif {$sram && $slew > $slew_limit} {
-        lappend edits [list $iterm slew sg13g2_buf_4 [get_full_name $pin] $hold $setup $slew]
-      }
+    } elseif {$sram && $slew > $slew_limit} {
+      lappend edits [list $iterm slew sg13g2_buf_4 [get_full_name $pin] $hold $setup $slew]
     }
   }
 }
+
+# other hold endpoints under the margin: a delay cell beside the endpoint's cell (top-5 routed
+# 0.020 ns short of hold on scan hops between two clock leaves of a weight bank)
+set mended [dict create]
+foreach edit $edits {
+  dict set mended [lindex $edit 3] 1
+}
+foreach pin [all_registers -data_pins] {
+  set name [get_full_name $pin]
+  set hold [get_property $pin slack_min]
+  if {$hold eq "" || $hold >= $hold_margin || [dict exists $mended $name]} {
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  set master [::eco_delay_cell $hold $setup $hold_margin]
+  if {$master ne {}} {
+    lappend edits [list [sta::sta_to_db_pin $pin] hold $master $name $hold $setup {}]
+  } else {
+    utl::warn FLW 993 [format "%s: hold slack %.3f ns left, setup slack %.3f ns too small" $name $hold $setup]
+  }
+}
+
 # SRAM outputs over the load limit, from the capacitance check's report
 sta::with_output_to_variable capacitance_report {
   report_check_types -max_capacitance -violators
@@ -107,16 +167,78 @@ foreach edit $edits {
   lassign $edit iterm kind master name a b c
   utl::info FLW 990 [format "%s: %s, %s (%s %s %s)" $name $kind $master $a $b $c]
 }
+
+# setup, by sizing in place
+# Sizing on a routed layout needs the incremental router to be listening (without it, swapMaster
+# stops the session), and from then on the parasitics of touched nets are estimates: every list
+# above was read from the extraction alone.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning -repair_tns 100 -verbose
+set resized {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+}
+utl::info FLW 995 "[llength $resized] cells resized for setup"
+report_worst_slack -max
+
+# the drivers listed above, swapped
+foreach cell $drivers {
+  set master [[$cell getMaster] getName]
+  if {![regexp {^(sg13g2_\w+?)_([0-9]+)$} $master -> kind size]} {
+    continue
+  }
+  set larger {}
+  foreach next {2 4 8 16} {
+    if {$next >= 4 * $size || ($next >= 2 * $size && $next >= 8)} {
+      set candidate [[ord::get_db] findMaster ${kind}_$next]
+      if {$candidate ne "NULL"} {
+        set larger $candidate
+        break
+      }
+    }
+  }
+  if {$larger eq {}} {
+    foreach next {16 8 4 2} {
+      set candidate [[ord::get_db] findMaster ${kind}_$next]
+      if {$next > $size && $candidate ne "NULL"} {
+        set larger $candidate
+        break
+      }
+    }
+  }
+  if {$larger ne {}} {
+    $cell swapMaster $larger
+    utl::info FLW 998 "[$cell getName]: $master to [$larger getName] for its electrical limits"
+  } else {
+    utl::warn FLW 999 "[$cell getName]: no larger $master for its electrical limits"
+  }
+}
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  } elseif {[dict get $before [$inst getName]] ne [[$inst getMaster] getName] && $inst ni $resized} {
+    lappend resized $inst
+  }
+}
+utl::info FLW 997 "[llength $added] cells added and [llength $resized] resized by repair"
 if {[info exists ::env(ECO_DRY)]} {
   exit 0
 }
-if {![llength $edits]} {
-  utl::error FLW 991 "no macro pin to mend"
+if {![llength $edits] && ![llength $resized] && ![llength $added]} {
+  utl::error FLW 991 "nothing to mend"
 }
 
 # edits beside each macro pin
-remove_fillers
-global_route -start_incremental
 set index 0
 foreach edit $edits {
   lassign $edit iterm kind master
@@ -124,15 +246,21 @@ foreach edit $edits {
   set box [$iterm getBBox]
   set net [$iterm getNet]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_${kind}_$index]
-  # beside the macro edge that holds the pin, so that the new cell's own wire stays short
-  set edge [$macro getBBox]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {abs($pin_y - [$edge yMax]) < abs($pin_y - [$edge yMin])} {
-    set y [expr {[$edge yMax] + 2 * $dbu}]
+  if {[[$macro getMaster] isBlock]} {
+    # beside the macro edge that holds the pin, so that the new cell's own wire stays short
+    set edge [$macro getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($pin_y - [$edge yMax]) < abs($pin_y - [$edge yMin])} {
+      set y [expr {[$edge yMax] + 2 * $dbu}]
+    } else {
+      set y [expr {[$edge yMin] - 6 * $dbu}]
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
   } else {
-    set y [expr {[$edge yMin] - 6 * $dbu}]
+    # on the endpoint's own cell; the legalizer puts it beside
+    lassign [$macro getLocation] x y
   }
-  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set new [odb::dbNet_create $block eco_${kind}_${index}_net]
   if {$kind eq "load"} {
@@ -155,12 +283,51 @@ foreach edit $edits {
     [$inst findITerm X] connect $new
     $iterm connect $new
   }
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   incr index
 }
 global_connect
+# Only new and resized cells move: the rest is locked while they are legalized.
+set movable [dict create]
+foreach inst [concat $resized $added] {
+  dict set movable [$inst getName] 1
+}
+set index 0
+foreach edit $edits {
+  lassign $edit iterm kind
+  dict set movable eco_${kind}_$index 1
+  incr index
+}
+set locked {}
+set where {}
+foreach inst [$block getInsts] {
+  if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  dict set where [$inst getName] [$inst getLocation]
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+# wires of every net on a resized or moved cell are routed again
+set rerouted 0
+foreach inst [$block getInsts] {
+  if {[dict exists $movable [$inst getName]] || [dict get $where [$inst getName]] ne [$inst getLocation]} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+}
+utl::info FLW 996 "$rerouted nets to route again"
 set index 0
 foreach edit $edits {
   lassign $edit iterm kind master name
