@@ -52,8 +52,8 @@ signoff: partition-views-eco top-views
 	step() { name=$$1; shift; echo "=== $$name"; \
 	  if "$$@" >$(SIGNOFF_DIR)/$$name.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
 	  tail -n 3 $(SIGNOFF_DIR)/$$name.log; echo "$$result $$name" | tee -a $(SIGNOFF_DIR)/summary.txt; }; \
-	step signoff_partition $(SIGNOFF) run signoff/grd_partition.toml --out $(SIGNOFF_DIR)/grd_partition; \
-	step signoff_top $(SIGNOFF) run signoff/grd_top.toml --out $(SIGNOFF_DIR)/grd_top; \
+	step signoff_partition $(SIGNOFF) run signoff/grd_partition.toml --record --out $(SIGNOFF_DIR)/grd_partition; \
+	step signoff_top $(SIGNOFF) run signoff/grd_top.toml --record --out $(SIGNOFF_DIR)/grd_top; \
 	step ir_sum python3 scripts/ir_sum.py $(SIGNOFF_DIR)/grd_top/report.json $(SIGNOFF_DIR)/grd_partition/report.json; \
 	step flat_timing $(MAKE) flat-timing; \
 	step clock_report $(MAKE) clock-report; \

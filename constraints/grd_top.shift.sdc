@@ -72,12 +72,15 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 # They keep their functional budgets against the shift clocks, so that every port path is
 # constrained in this mode too. The control flops answer the AXI port on ctrl_clk here, which
 # is core_clk through the clock mux.
+# Unlike in functional mode, where the sample port is source-synchronous, its budgets here count
+# from the sample flops' mean arrival, as every other budget of this mode.
+set outside [at_mean_arrival sample_clk]
 set sample_inputs [get_ports {sample_data[*] sample_valid}]
-set_input_delay -clock sample_clk -max 22.0 $sample_inputs
-set_input_delay -clock sample_clk -min 2.0 $sample_inputs
+set_input_delay {*}$outside -max 22.0 $sample_inputs
+set_input_delay {*}$outside -min 2.0 $sample_inputs
 set deflect_outputs [get_ports {deflect_x[*] deflect_y[*] deflect_strobe}]
-set_output_delay -clock sample_clk -max 22.0 $deflect_outputs
-set_output_delay -clock sample_clk -min 0.0 $deflect_outputs
+set_output_delay {*}$outside -max 22.0 $deflect_outputs
+set_output_delay {*}$outside -min 0.0 $deflect_outputs
 
 set outside [at_mean_arrival pixel_clk]
 set_input_delay {*}$outside -max 6.0 [get_ports pix_ready]
@@ -104,6 +107,11 @@ set_output_delay {*}$outside -min 0.0 [get_ports ctrl_phase]
 # partition's reset pin through the bypass mux. The tester changes it half a shift period after
 # the clock edge, so recovery and removal are timed in every domain. It is launched by a virtual
 # tester clock in phase with the shift clocks, which the crossing bounds below do not name.
+# The tester's clock edge is taken at the core flops' mean arrival, as every port budget of this
+# mode is; in a session with several corners (the flow's) the latency stays 0.
+set tester_latency 0.0
+catch {set tester_latency [mean_clock_arrival core_clk]}
+set_clock_latency $tester_latency [get_clocks test_clk]
 set_input_delay -clock test_clk 20.0 [get_ports rst_n]
 
 # crossings, core against sample and pixel

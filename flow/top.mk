@@ -4,6 +4,8 @@ TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/grd_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_RTL = $(filter-out rtl/grd_partition.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC = constraints/grd_top.func.sdc constraints/grd_top.shift.sdc
+# the constraints that the flow reads; the shift constraints only enter reports and sign-off
+TOP_FLOW_SDC = constraints/grd_top.func.sdc
 TOP_SCRIPTS = flow/scripts
 
 # The top is built on the routed partition's views. CI places it on the views from the partition's
@@ -19,7 +21,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspa
            PARTITION_ABSTRACT=$(abspath $(TOP_PARTITION)) PARTITION_GDS=$(abspath $(PARTITION_GDS_FILE))
 TOP_STAGE = $(TOP_SCRIPTS)/stage.sh
 
-.PHONY: top-synth top-floorplan top-place top-picture top-cts top-route top-finish top-eco top-gds top-views top-early
+.PHONY: top-synth top-floorplan top-place top-place-layout top-picture top-cts top-route top-finish top-eco top-gds top-views top-early
 
 # Slack of a stage's database with one corner loaded at a time, in TOP_WORK/reports.
 top_corner_reports = for corner in slow fast; do \
@@ -32,7 +34,7 @@ top_corner_reports = for corner in slow fast; do \
 # A stage reruns when the content of its inputs or of the stage before it changes.
 top-synth: partition-views$(if $(filter cts,$(TOP_VIEWS)),-cts)
 	$(TOP_STAGE) $(TOP_STAMPS)/synth $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/synth.v \
-	  -- $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ABSTRACT) $(TOP_SCRIPTS)/top_netlist.tcl \
+	  -- $(TOP_RTL) $(TOP_FLOW_SDC) $(TOP_CONFIG) $(TOP_ABSTRACT) $(TOP_SCRIPTS)/top_netlist.tcl \
 	  -- bash -c '$(ORFS_TOP) do-yosys-canonicalize do-yosys do-1_synth && \
 	     $(ORFS_TOP) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_netlist.tcl) RUN_LOG_NAME_STEM=top_netlist \
 	       NETLIST_OUT=$(abspath $(TOP_WORK)/synth.v)'
@@ -44,21 +46,25 @@ top-floorplan: top-synth
 	     $(TOP_SCRIPTS)/top_make_tracks.tcl $(TOP_SCRIPTS)/fastroute.tcl \
 	  -- $(ORFS_TOP) do-floorplan
 
-top-place: top-floorplan
-	$(TOP_STAGE) $(TOP_STAMPS)/place $(TOP_WORK)/placed.odb \
-	  -- $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/top_scan_stitch.tcl \
-	     $(TOP_SCRIPTS)/top_pins.tcl $(TOP_SCRIPTS)/top_place_repair.tcl $(TOP_SCRIPTS)/top_legal.tcl \
-	     $(TOP_SCRIPTS)/top_report.tcl \
-	  -- bash -c '$(ORFS_TOP) do-place && cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb && \
-	     for sdc in $(TOP_SDC); do \
+# placement, and its reports in both modes
+top-place: top-place-layout
+	$(TOP_STAGE) $(TOP_STAMPS)/place_reports $(TOP_WORK)/placed_func.txt $(TOP_WORK)/placed_shift.txt \
+	  -- $(TOP_STAMPS)/place $(TOP_SDC) $(TOP_SCRIPTS)/top_report.tcl \
+	  -- bash -c 'for sdc in $(TOP_SDC); do \
 	       $(ORFS_TOP) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_report.tcl) \
 	         RUN_LOG_NAME_STEM=top_report_$$(basename $$sdc .sdc) REPORT_ODB=$(abspath $(TOP_WORK)/placed.odb) \
 	         REPORT_SDC=$(CURDIR)/$$sdc REPORT_DIR=$(abspath $(TOP_WORK)) || exit 1; \
 	     done'
 
-top-cts: top-place
+top-place-layout: top-floorplan
+	$(TOP_STAGE) $(TOP_STAMPS)/place $(TOP_WORK)/placed.odb \
+	  -- $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(TOP_FLOW_SDC) $(TOP_SCRIPTS)/top_scan_stitch.tcl \
+	     $(TOP_SCRIPTS)/top_pins.tcl $(TOP_SCRIPTS)/top_place_repair.tcl $(TOP_SCRIPTS)/top_legal.tcl \
+	  -- bash -c '$(ORFS_TOP) do-place && cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb'
+
+top-cts: top-place-layout
 	$(TOP_STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb \
-	  -- $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_SDC) $(TOP_SCRIPTS)/post_cts.tcl \
+	  -- $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_FLOW_SDC) $(TOP_SCRIPTS)/post_cts.tcl \
 	     $(TOP_SCRIPTS)/top_pre_cts.tcl $(TOP_SCRIPTS)/top_post_cts.tcl $(TOP_SCRIPTS)/top_hold.tcl \
 	     $(TOP_SCRIPTS)/top_corner_report.tcl \
 	  -- bash -c '$(ORFS_TOP) do-cts && \
@@ -81,20 +87,23 @@ top-finish: top-route
 	  -- bash -c '$(ORFS_TOP) do-finish NUM_CORES=8 && \
 	     $(call top_corner_reports,6_final,$(TOP_RESULTS)/6_final.odb,REPORT_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef))'
 
-# ECO on the routed top, in a flow variant of its own: partition and SRAM inputs short of hold
-# get a delay cell beside the pin, SRAM pins over their slew or load limits a buffer, and only
-# those nets are rerouted. Its result is the top's final layout.
+# ECO on the routed top, in a flow variant of its own, on the sign-off command's extraction of the
+# routed layout: setup is sized in place, overloaded drivers are swapped for larger ones, hold
+# endpoints short of the margin get a delay cell, SRAM pins over their slew or load limits a
+# buffer, and only the nets of touched cells are rerouted. Its result is the top's final layout.
 TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/grd_top/eco
 ORFS_TOP_ECO = $(ORFS_TOP) FLOW_VARIANT=eco
 top-eco: top-finish
 	$(TOP_STAGE) $(TOP_STAMPS)/eco $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.spef $(TOP_ECO)/6_final.v \
 	  -- $(TOP_STAMPS)/finish $(TOP_CONFIG) $(TOP_SCRIPTS)/top_eco.tcl constraints/grd_top.func.sdc \
-	     $(TOP_SCRIPTS)/top_corner_report.tcl \
+	     $(TOP_SCRIPTS)/top_corner_report.tcl $(TOP_SCRIPTS)/top_legal.tcl \
 	  -- bash -c 'rm -rf $(TOP_ECO) && mkdir -p $(TOP_ECO) && \
 	     cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/ && \
+	     $(SIGNOFF) run signoff/grd_top.toml -D top_work=$(TOP_WORK) -D top_variant=base --only parasitics \
+	       --out $(TOP_WORK)/eco_parasitics && \
 	     $(ORFS_TOP_ECO) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=8 \
-	       ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) ECO_SDC=$(CURDIR)/constraints/grd_top.func.sdc \
-	       ECO_HOLD_MARGIN=0.05 ECO_SLEW_LIMIT=0.54 ECO_LOAD_LIMIT=0.058 ECO_SETUP_MARGIN=0.2 && \
+	       ECO_SPEF_DIR=$(abspath $(TOP_WORK))/eco_parasitics/parasitics ECO_SDC=$(CURDIR)/constraints/grd_top.func.sdc \
+	       ECO_HOLD_MARGIN=0.05 ECO_SLEW_LIMIT=0.54 ECO_LOAD_LIMIT=0.058 ECO_SETUP_MARGIN=0.1 && \
 	     $(ORFS_TOP_ECO) do-6_report NUM_CORES=8 && \
 	     $(call top_corner_reports,6_eco,$(TOP_ECO)/6_final.odb,REPORT_SPEF=$(abspath $(TOP_ECO)/6_final.spef))'
 

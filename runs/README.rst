@@ -131,3 +131,37 @@ from its clock tree and are estimates.
      -
      -
      -
+   * - partition-3
+     - 0f52ea7
+     - GDS after ECO, sign-off
+     - +0.392
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 306,762
+     - `partition-3 <partition-3.rst>`_
+   * - top-4
+     - 8005a45, 0f52ea7
+     - routed, one-corner reads
+     - +0.053
+     - 0
+     - -0.095
+     - 0
+     - 0 (router)
+     - 1,072,530
+     - `top-4 <top-4.rst>`_
+   * - top-5
+     - 5b262b3, ea880da
+     - GDS after ECO, sign-off
+     - -0.195
+     - -0.471
+     - -0.015
+     - 0
+     - 0 (router)
+     - 1,073,650
+     - `top-5 <top-5.rst>`_
+
+Records without a row: `flat-1 <flat-1.rst>`_ and `flat-2 <flat-2.rst>`_
+(flat timing and clock reports across both levels), `scan-1 <scan-1.rst>`_.
+From top-5 on, slack in this table is the sign-off command's.

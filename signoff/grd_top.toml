@@ -6,13 +6,14 @@ patience = 4
 # (-D partition_views=cts).
 [vars]
 partition_views = "eco"
-# the flow variant of the top's final layout
+# the top's work folder and the flow variant of its final layout
+top_work = "build/grd_top"
 top_variant = "eco"
 
 [files]
-synth = "build/grd_top/results/ihp-sg13g2/grd_top/base/1_2_yosys.v"
-odb = "build/grd_top/results/ihp-sg13g2/grd_top/$top_variant/6_final.odb"
-gds = "build/grd_top/results/ihp-sg13g2/grd_top/$top_variant/6_final.gds"
+synth = "$top_work/results/ihp-sg13g2/grd_top/base/1_2_yosys.v"
+odb = "$top_work/results/ihp-sg13g2/grd_top/$top_variant/6_final.odb"
+gds = "$top_work/results/ihp-sg13g2/grd_top/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -57,8 +58,7 @@ output_ns = [0.0, 3.0]
 name = "ctrl_phase"
 output_ns = [0.0, 3.0]
 
-# shift, with the functional budgets on the functional ports; the sample port is source-synchronous
-# and counts from the clock at the pin, as in func, and rst_n from the tester's own clock edge
+# shift, with the functional budgets on the functional ports
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -69,13 +69,11 @@ output_ns = [0.0, 10.0]
 name = "sample_*"
 modes = ["shift"]
 input_ns = [2.0, 22.0]
-against = "pin"
 
 [[timing.port]]
 name = "deflect_*"
 modes = ["shift"]
 output_ns = [0.0, 22.0]
-against = "pin"
 
 [[timing.port]]
 name = "pix_*"
@@ -94,7 +92,6 @@ output_ns = [0.0, 8.0]
 name = "rst_n"
 modes = ["shift"]
 input_ns = [20.0, 20.0]
-against = "pin"
 
 # port bits that the interface leaves unused (interface description, AXI4-Lite slave): registers
 # are 32-bit words, so the two low address bits are not decoded, and the slave answers OKAY or

@@ -1,9 +1,9 @@
 # ECO on the routed top
 # After routing, one-corner reads found hold misses at partition inputs, where the repair before
 # routing had left 0.1 ns, slew and load misses at weight SRAM pins (record top-4), and setup and
-# electrical misses of their own (record top-5). This stage reads the routed layout's extracted
-# parasitics with the project's functional constraints at the slow and fast corners, and, in
-# this order:
+# electrical misses of their own (record top-5). This stage reads the sign-off command's
+# extraction of the routed layout (ECO_SPEF_DIR) with the project's functional constraints at the
+# slow and fast corners, and, in this order:
 # - mends setup misses at the slow corner by sizing cells in place, with ECO_SETUP_MARGIN; no
 #   buffers are added or removed, so the repair's hold cells stay (top-5 routed 0.36 ns short on
 #   a weight bank adder that carries two of them);
@@ -25,8 +25,15 @@ unset -nocomplain ::env(SCAN_ENABLE_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+# the sign-off command's own extraction of the routed layout, one file for each corner: the
+# flow's nominal extraction read the top 0.28 ns better in setup and 0.065 ns better in hold
+# than sign-off did (record top-5)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
+  set files [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
+  if {[llength $files] != 1} {
+    utl::error FLW 988 "no single $corner parasitics file in $::env(ECO_SPEF_DIR)"
+  }
+  read_spef -corner $corner [lindex $files 0]
 }
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set slew_limit $::env(ECO_SLEW_LIMIT)

@@ -106,15 +106,16 @@ foreach item $::sram_clock_pins {
 # chain has the same number of stages, so the four partitions are clocked together whatever their
 # distance from the root; fed from the nearest trunk buffer instead, partition 3 (1,549 um, 10
 # buffers) was clocked 2.1 ns (slow) after partition 1 (270 um, 1 buffer), against the 0.8 ns of
-# skew that the clock budgets allow (record top-4). Ten stages reach the outer partitions at
-# about 250 um spacing and bring the partitions' flops, with their own insertion of 1.4 to 1.6 ns
-# (slow), to about the mean arrival of the top's registers.
+# skew that the clock budgets allow (record top-4). Eight stages reach the outer partitions at
+# about 310 um spacing and bring the partitions' flops, with their own insertion of 1.4 to 1.6 ns
+# (slow), to about the mean arrival of the top's registers: with ten, the latest partition flop
+# came 0.955 ns (slow) after the earliest top register, and with eight 0.786 ns (record top-5).
 set dbu [$block getDbUnitsPerMicron]
 set root [$block findInst clkbuf_0_core_clk]
 if {$root eq "NULL"} {
   utl::error FLW 975 "no root buffer of core_clk found"
 }
-set stages [expr {[info exists ::env(PARTITION_FEED_STAGES)] ? $::env(PARTITION_FEED_STAGES) : 10}]
+set stages [expr {[info exists ::env(PARTITION_FEED_STAGES)] ? $::env(PARTITION_FEED_STAGES) : 8}]
 proc ::feed_buffer {block master name x y in_net} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
