@@ -21,7 +21,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspa
            PARTITION_ABSTRACT=$(abspath $(TOP_PARTITION)) PARTITION_GDS=$(abspath $(PARTITION_GDS_FILE))
 TOP_STAGE = $(TOP_SCRIPTS)/stage.sh
 
-.PHONY: top-synth top-floorplan top-place top-place-layout top-picture top-cts top-route top-finish top-eco top-gds top-views top-early
+.PHONY: top-synth top-floorplan top-place top-place-layout top-picture top-routed-picture top-cts top-route top-finish top-eco top-gds top-views top-early
 
 # Slack of a stage's database with one corner loaded at a time, in TOP_WORK/reports.
 top_corner_reports = for corner in slow fast; do \
@@ -103,7 +103,7 @@ top-eco: top-finish
 	       --out $(TOP_WORK)/eco_parasitics && \
 	     $(ORFS_TOP_ECO) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=8 \
 	       ECO_SPEF_DIR=$(abspath $(TOP_WORK))/eco_parasitics/parasitics ECO_SDC=$(CURDIR)/constraints/grd_top.func.sdc \
-	       ECO_HOLD_MARGIN=0.05 ECO_SLEW_LIMIT=0.54 ECO_LOAD_LIMIT=0.058 ECO_SETUP_MARGIN=0.1 && \
+	       ECO_HOLD_MARGIN=0.05 ECO_SLEW_LIMIT=0.54 ECO_LOAD_LIMIT=0.058 ECO_SETUP_MARGIN=0.1 ECO_BRANCH_SPAN=500 && \
 	     $(ORFS_TOP_ECO) do-6_report NUM_CORES=8 && \
 	     $(call top_corner_reports,6_eco,$(TOP_ECO)/6_final.odb,REPORT_SPEF=$(abspath $(TOP_ECO)/6_final.spef))'
 
@@ -143,6 +143,13 @@ top-picture: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/picture $(TOP_WORK)/grd_top_placed.png \
 	  -- $(TOP_STAMPS)/place $(TOP_SCRIPTS)/layout_picture.py \
 	  -- $(TOP_SCRIPTS)/layout_picture.sh $(TOP_WORK)/placed.odb $(TOP_WORK)/grd_top_placed.png $(TOP_PARTITION)/grd_partition.lef
+
+# routed layout picture, after the ECO
+top-routed-picture: top-eco
+	$(TOP_STAGE) $(TOP_STAMPS)/routed_picture $(TOP_WORK)/grd_top_routed.png \
+	  -- $(TOP_STAMPS)/eco $(TOP_SCRIPTS)/layout_picture.py \
+	  -- $(TOP_SCRIPTS)/layout_picture.sh $(TOP_ECO)/6_final.odb $(TOP_WORK)/grd_top_routed.png \
+	     $(TOP_ECO_PARTITION)/grd_partition.lef
 
 # constraints and taps on the placed layout
 top-early: top-place

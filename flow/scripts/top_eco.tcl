@@ -48,6 +48,67 @@ set_false_path -hold -to [get_clocks ctrl_clk]
 report_worst_slack -min
 report_worst_slack -max
 
+# registers on branch nets of a clock tree
+# The tree builder left three kernel flops on a 1.85 mm branch net of the core tree, among leaf
+# buffers, where they saw 286 ps of clock slew at the typical corner against 150 (record top-6).
+# Registers on a clock net that also drives buffers, and spans more than ECO_BRANCH_SPAN um, get
+# a buffer of their own beside them, a copy of the net's driver, so that the long wire ends at a
+# buffer input. This edit comes first, so that the timing lists below see the added stage.
+set clock_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set buffers 0
+  set registers {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    if {[$term getIoType] eq "OUTPUT"} {
+      set driver $inst
+    } elseif {[$master isSequential]} {
+      lappend registers $term
+    } elseif {![$master isBlock]} {
+      incr buffers
+    }
+  }
+  set box [$net getTermBBox]
+  set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($dbu)}]
+  if {$driver eq {} || !$buffers || ![llength $registers] || $span <= $::env(ECO_BRANCH_SPAN)} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach term $registers {
+    lassign [[$term getInst] getLocation] rx ry
+    incr x $rx
+    incr y $ry
+  }
+  set count [llength $registers]
+  set index [llength $clock_buffers]
+  set buffer [odb::dbInst_create $block [$driver getMaster] eco_clock_$index]
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block eco_clock_${index}_net]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  foreach term $registers {
+    $term disconnect
+    $term connect $leaf
+  }
+  lappend clock_buffers $buffer
+  utl::info FLW 987 [format "%s: %d registers on %s (%.0f um) moved to a buffer of their own" \
+    [$buffer getName] $count [$net getName] $span]
+}
+if {[llength $clock_buffers]} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [lindex [glob $::env(ECO_SPEF_DIR)/${corner}_*.spef] 0]
+  }
+}
+
 # electrical limits: top-5 routed with 2-pin nets of up to 1.3 mm between placement's repair
 # buffers, over their drivers' capacitance limits (754 fF on a buf_2 whose limit is 600). Each
 # driver over its capacitance limit, or driving a pin over its slew limit, is swapped for the next
@@ -237,6 +298,7 @@ foreach inst [$block getInsts] {
     lappend resized $inst
   }
 }
+set added [concat $added $clock_buffers]
 utl::info FLW 997 "[llength $added] cells added and [llength $resized] resized by repair"
 if {[info exists ::env(ECO_DRY)]} {
   exit 0

@@ -13,32 +13,34 @@ two-port SRAMs in all. It runs at 100 MHz on `core_clk`, with a divided
 `ctrl_clk` for the AXI4-Lite registers, and the asynchronous `sample_clk` and
 `pixel_clk` of the digitizer and the frame-buffer link.
 
-![grd_top placed, partitions along the south edge](runs/grd_top_placed.png)
+![grd_top routed, partitions along the south edge](runs/grd_top_routed.png)
 
 The specification, the interface description and the review table are in
-`doc/`. The runs behind every figure are in `runs/`.
+`doc/`. The runs behind every figure are in `runs/`. The RTL is frozen at
+commit 5510d14 (specification, RTL freeze).
 
 ## Targets and results
-
-Figures on the top level's layout rest on the partition's timing views and
-abstract, so they are estimates until flat timing of both levels confirms
-them.
 
 | target | goal | measured | run | commit |
 |---|---|---|---|---|
 | core cycles per sample (`workload`) | at most 4 | 4 | CI bench | a6678ea |
-| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | CI bench | a6678ea |
+| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | CI bench, partition-3 | a6678ea, 0f52ea7 |
 | RTL line and branch coverage | 90% | 99.6%, 97.2% | bench | 5f2f580 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | CI mutants | a6678ea |
+| mutants caught, all and control | 26 of 30, 14 of 20 | passed, 3 survivors listed | top-5 sign-off | ea880da |
 | placed cells, all levels | about 78,000 (plan) | 140,470 | partition-1, top-1 | 5f2f580 |
-| `grd_partition` placed setup WNS, slow | at least -0.5 ns | +0.19 ns | partition-1 | ea4d5f3 |
-| `grd_top` placed setup WNS, slow | at least -0.5 ns | +1.12 ns on clock-tree views, +0.30 ns on routed views (estimates) | top-1, top-2 | 5f2f580, 4ce95db |
-| `grd_partition` utilization, cells and SRAMs | 53% | 53.4% | partition-1 | ea4d5f3 |
-| `grd_partition` routed setup and hold, sign-off | at least 0 | met, -0.018 ns hold at one pin | partition-2 | fa00e59 |
-| `grd_partition` routing DRC (detailed router) | 0 | 0 | partition-2 | fa00e59 |
-| `grd_partition` LVS and static IR drop (sign-off) | pass | pass | partition-2 | fa00e59 |
-| scan chains shifted at 25 MHz, placed netlists | 8 of 8 | 8 of 8 after the fix of review row 17 | scan shift | d28ddc7 |
-| control outputs known after reset (Icarus) | all | all 13 | four-state | d28ddc7 |
+| `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | partition-3, signoff-1 | 0f52ea7, 48bee5e |
+| `grd_partition` setup and hold, sign-off | at least 0 | +0.392 ns, +0.028 ns | partition-3 | 0f52ea7 |
+| `grd_partition` static IR drop | at most 1.5% | 0.065% | partition-3 | 0f52ea7 |
+| `grd_top` sign-off, both modes | SIGNOFF PASS | TOP_VERDICT | signoff-1 | 48bee5e |
+| `grd_top` setup and hold, sign-off | at least 0 | TOP_SLACK | signoff-1 | 48bee5e |
+| static IR drop of both levels added | at most 3% | IR_SUM | signoff-1 | 48bee5e |
+| power on the workload, typical corner | report | TOP_POWER | signoff-1 | 48bee5e |
+| flat timing, both levels, both modes | at least 0 | FLAT_RESULT | signoff-1 | 48bee5e |
+| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | CORE_CLOCK | signoff-1 | 48bee5e |
+| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | SAMPLE_CLOCK | signoff-1 | 48bee5e |
+| `ctrl_clk`, `pixel_clk` insertion and skew | 2.7 ns, 0.5 ns | CTRL_PIXEL_CLOCK | signoff-1 | 48bee5e |
+| scan chains shifted at 25 MHz, final netlists | 8 of 8 | SCAN_RESULT | signoff-1 | 48bee5e |
+| control outputs known after reset (Icarus), final netlists | all | FOUR_STATE | signoff-1 | 48bee5e |
 
 The planned size did not hold. The partitions alone place 81,000 cells, so
 `KERNEL_PHASES` is set to 8, the value that comes nearest, and the
@@ -46,42 +48,7 @@ specification's size section gives the corrected plan.
 
 ## Status
 
-Closed: the specification, interface description and review table; the
-reference model; the full RTL of both levels; the self-checking top-level
-bench with its ten runs; mutants and coverage; `KERNEL_PHASES` from the cell
-counts; the constraints of both levels in both modes; both levels placed on
-their designed floorplans at 100 MHz; the partition routed, streamed to GDS
-and run through `signoff run` whole (record `partition-2`); the scan shift
-simulation and the four-state simulation, which run in CI on the placed
-netlists.
-
-Open, each with its figure in `signoff/pending` or the run records:
-
-- The partition misses hold by 18 ps and the slew limit by 48 ps at one SRAM
-  data input each. Both wait for an ECO stage on the routed database.
-- The top is not yet routed and has no GDS or hand-off views. Its first clock
-  tree (top-2) clocked the partitions about 1 ns late, with 6 ns of hold
-  violations at their inputs; the tree is now built without macro insertion
-  padding. The next run (top-3) then showed hold misses of up to 3.9 ns inside
-  the control domain, which come from the mixed-corner latency of the divided
-  clock in the flow's two-corner session. The top's sign-off run and the
-  summed IR drop are still to come; the flat timing and clock scripts exist
-  and fail on the top's clock tree (record flat-1).
-- The top holds `scan_enable` at 0 from its clock tree on, so hold on the
-  shift paths of the top is repaired only in the partitions and is judged in
-  shift mode by the sign-off command, which has not run on the top.
-- CI takes about 45 minutes on this machine, above the 20 it aims at, because
-  it places both levels from a clean checkout.
-- Four mutants survive: a bit that lands only in the dropped fraction of a
-  product, two synchronizer stages and a sample clear stage that lose their
-  reset but are clocked to their reset value while reset is held, and a
-  partition clock gate whose inverted test enable keeps a disabled partition's
-  clock running. None changes a port.
-- The sample clear synchronizer and the reset-domain crossing that it fixes are
-  judged by the bench's deflection monitor only, since the sign-off crossing
-  check does not judge reset-domain crossings.
-
-The design is not signed off.
+STATUS_TEXT
 
 ## Tools
 
@@ -89,24 +56,48 @@ The project needs the `signoff` command installed on this machine, which is its
 sign-off: it judges function, logic, timing, layout and the decks, and only
 its SIGNOFF PASS counts. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`,
 default `/opt/orfs/flow`), the IHP SG13G2 PDK (`$PDK_ROOT`, default
-`/opt/pdk`), Yosys with its built-in `read_slang`, Verilator, KLayout and
-Python 3.
+`/opt/pdk`), Yosys with its built-in `read_slang`, Verilator, Icarus Verilog,
+KLayout and Python 3. The top's ECO stage runs the sign-off command's
+parasitics check to read its extraction of the routed layout.
+
+The project's own scripts stand beside the sign-off command and check what it
+does not: `scripts/flat_timing.tcl` (flat timing of both levels' final
+netlists and SPEF in OpenSTA, both modes, slow and fast corners, with
+recovery and removal for each reset domain), `scripts/clock_report.tcl`
+(insertion and skew of each clock against the specification's clock
+budgets), `scripts/scan_shift.py` (shift through every scan chain at 25 MHz),
+`scripts/four_state.sh` (control outputs after reset in Icarus) and
+`scripts/ir_sum.py` (the static IR drop of both levels added against 3%).
+Each has a case in `tests/cases/` on which it is seen to fail.
 
 ## Use
 
     make ci                  # the test command: every check of a landing
+    make signoff             # both levels to GDS and views, the sign-off command and the project's scripts
     make bench               # the top-level bench through the sign-off command
     make lint                # Verilator lint of the RTL
-    make partition-place     # the partition through placement
-    make partition-views     # the partition to GDS and its timing views
-    make top-place           # the top through placement
-    make partition-picture top-picture
+    make partition-views-eco # the partition to GDS, its ECO and its hand-off views
+    make top-views           # the top to GDS, its ECO and its hand-off views
+    make flat-timing clock-report
+    make partition-picture top-picture top-routed-picture
     make placed-netlists scan-shift four-state TOP_NETLIST=... PARTITION_NETLIST=...
 
 `make ci` runs `scripts/ci_checks.sh`: the generated test cases against the
-model; the bench, coverage and mutants of the top and the bench of the partition through
-`signoff run --only`; the partition through placement with the project's
-floorplan and placed checks and the cases each must reject; the top through
-placement; `signoff run --early` on both levels; and the scan shift and
-four-state simulations of the placed netlists. Every result goes into
-`build/`, and a stage runs again only when the content of its inputs changes.
+model; the IR sum script on its case; the bench, coverage and mutants of the
+top and the bench of the partition through `signoff run --only`; the
+partition through placement with the project's floorplan and placed checks
+and the cases each must reject; the top through placement; `signoff run
+--early` on both levels; and the scan shift and four-state simulations of the
+placed netlists. It takes about 16 minutes on this machine.
+
+`make signoff` builds the partition (synthesis to GDS, then an ECO on the
+routed layout and the hand-off views, one corner a session) and the top on
+the partition's views (to GDS, an ECO on the sign-off command's extraction,
+and its views), runs `signoff run` whole on both levels with `--record`, and
+then the IR sum, flat timing, clock report, scan shift and four-state
+scripts on the final layouts and netlists. It writes `build/signoff/summary.txt`
+and fails if any step fails. Every result goes into `build/`, and a stage runs
+again only when the content of its inputs changes.
+
+Open items of the sign-off command and of the project's scripts are listed in
+`signoff/pending`, one a line, with the figure that misses.
