@@ -48,12 +48,51 @@ set_false_path -hold -to [get_clocks ctrl_clk]
 report_worst_slack -min
 report_worst_slack -max
 
+# electrical limits: top-5 routed with 2-pin nets of up to 1.3 mm between placement's repair
+# buffers, over their drivers' capacitance limits (754 fF on a buf_2 whose limit is 600). Each
+# driver over its capacitance limit, or driving a pin over its slew limit, is swapped for the next
+# sizes of its kind until the larger cell has at least twice the drive (buf_1 and buf_2 to buf_8).
+# Repair by buffering (repair_design) stops on the routed layout (RSZ-0074).
+set drivers {}
+foreach check {-max_slew -max_capacitance} {
+  # the body runs inside with_output_to_variable's own scope, so the check is put in by value
+  sta::with_output_to_variable report "report_check_types $check -violators"
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {![[$cell getMaster] isBlock] && $cell ni $drivers} {
+        lappend drivers $cell
+      }
+    }
+  }
+}
+utl::info FLW 989 "[llength $drivers] drivers over their electrical limits"
+
+# Every edit needs the incremental router to be listening: without it, swapMaster stops the
+# session, and nets made before it starts get no route (two clock nets of top-7 were left open).
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
 # registers on branch nets of a clock tree
 # The tree builder left three kernel flops on a 1.85 mm branch net of the core tree, among leaf
 # buffers, where they saw 286 ps of clock slew at the typical corner against 150 (record top-6).
 # Registers on a clock net that also drives buffers, and spans more than ECO_BRANCH_SPAN um, get
 # a buffer of their own beside them, a copy of the net's driver, so that the long wire ends at a
-# buffer input. This edit comes first, so that the timing lists below see the added stage.
+# buffer input. This edit comes before the timing lists, so that they see the added stage.
 set clock_buffers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -102,42 +141,31 @@ foreach net [$block getNets] {
   utl::info FLW 987 [format "%s: %d registers on %s (%.0f um) moved to a buffer of their own" \
     [$buffer getName] $count [$net getName] $span]
 }
-if {[llength $clock_buffers]} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [lindex [glob $::env(ECO_SPEF_DIR)/${corner}_*.spef] 0]
-  }
-}
 
-# electrical limits: top-5 routed with 2-pin nets of up to 1.3 mm between placement's repair
-# buffers, over their drivers' capacitance limits (754 fF on a buf_2 whose limit is 600). Each
-# driver over its capacitance limit, or driving a pin over its slew limit, is swapped for the next
-# sizes of its kind until the larger cell has at least twice the drive (buf_1 and buf_2 to buf_8).
-# Repair by buffering (repair_design) stops on the routed layout (RSZ-0074).
-set drivers {}
-foreach check {-max_slew -max_capacitance} {
-  # the body runs inside with_output_to_variable's own scope, so the check is put in by value
-  sta::with_output_to_variable report "report_check_types $check -violators"
-  foreach line [split $report "\n"] {
-    if {![regexp {^\s*(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
-    if {[get_property $pin direction] eq "input"} {
-      set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    }
-    foreach driver $pin {
-      set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      if {![[$cell getMaster] isBlock] && $cell ni $drivers} {
-        lappend drivers $cell
-      }
-    }
+# delay cells on setup-critical paths
+# Hold repair before routing put three dlygate4sd3_1 (2.0 ns at the slow corner) in series on a
+# weight bank adder's path, which top-7 then missed by 0.174 ns in setup. A delay cell whose worst
+# setup slack at the slow corner is under ECO_SETUP_MARGIN is swapped for the smallest one; the
+# hold lists below then put delay cells at the endpoints that still need them, where setup has
+# room.
+set shortened 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_dlygate4sd* $master] || $master eq "sg13g2_dlygate4sd1_1"} {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/X"]
+  if {$pin eq ""} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack ne "" && $slack < $::env(ECO_SETUP_MARGIN)} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+    utl::info FLW 986 [format "%s: %s to sg13g2_dlygate4sd1_1, setup slack %.3f ns" [$inst getName] $master $slack]
+    incr shortened
   }
 }
-utl::info FLW 989 "[llength $drivers] drivers over their electrical limits"
+utl::info FLW 985 "$shortened delay cells shortened on setup-critical paths"
 
 # delay cells, smallest first, with their delay at light load at the fast and slow corners (ns,
 # from the kit's Liberty tables)
@@ -237,15 +265,8 @@ foreach edit $edits {
 }
 
 # setup, by sizing in place
-# Sizing on a routed layout needs the incremental router to be listening (without it, swapMaster
-# stops the session), and from then on the parasitics of touched nets are estimates: every list
-# above was read from the extraction alone.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-remove_fillers
-global_route -start_incremental
+# From here on the parasitics of touched nets are estimates: every list above was read from the
+# extraction, with only the clock buffers and delay cells above changed.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
   -skip_gate_cloning -repair_tns 100 -verbose
 set resized {}
@@ -298,7 +319,6 @@ foreach inst [$block getInsts] {
     lappend resized $inst
   }
 }
-set added [concat $added $clock_buffers]
 utl::info FLW 997 "[llength $added] cells added and [llength $resized] resized by repair"
 if {[info exists ::env(ECO_DRY)]} {
   exit 0
