@@ -158,9 +158,29 @@ from its clock tree and are estimates.
      - -0.471
      - -0.015
      - 0
-     - 0 (router)
+     - not run to the end
      - 1,073,650
      - `top-5 <top-5.rst>`_
+   * - top-6
+     - 48bee5e
+     - GDS after ECO, sign-off (signoff-1)
+     - +0.051
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 1,072,430
+     - `top-6 <top-6.rst>`_, `signoff-1 <signoff-1.rst>`_
+   * - top-8
+     - 1ab48df
+     - GDS after ECO, SIGNOFF PASS
+     - +0.113
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 1,072,610
+     - `top-8 <top-8.rst>`_
 
 Records without a row: `flat-1 <flat-1.rst>`_ and `flat-2 <flat-2.rst>`_
 (flat timing and clock reports across both levels), `scan-1 <scan-1.rst>`_.

@@ -87,7 +87,8 @@ cores, with ``--record``). It failed; the failures and their causes:
        (``clknet_7_17_0_core_clk``, 1.85 mm long) instead of a leaf; no
        change answers it yet
 
-Passed: design, size, placement, bench (15 of 15), structure, crossings,
+DRC was stopped before it ended, to free the machine for top-6. Passed:
+design, size, placement, bench (15 of 15), structure, crossings,
 equiv, grid, parasitics, corners, coverage, constrained, exceptions, sdc,
 macros, gate simulation (20 of 20), power (221.9 mW on the workload at the
 typical corner), mutants, routing, rtl, static IR drop and LVS.

@@ -31,16 +31,16 @@ commit 5510d14 (specification, RTL freeze).
 | `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks | partition-3, signoff-1 | 0f52ea7, 48bee5e |
 | `grd_partition` setup and hold, sign-off | at least 0 | +0.392 ns, +0.028 ns | partition-3 | 0f52ea7 |
 | `grd_partition` static IR drop | at most 1.5% | 0.065% | partition-3 | 0f52ea7 |
-| `grd_top` sign-off, both modes | SIGNOFF PASS | TOP_VERDICT | signoff-1 | 48bee5e |
-| `grd_top` setup and hold, sign-off | at least 0 | TOP_SLACK | signoff-1 | 48bee5e |
-| static IR drop of both levels added | at most 3% | IR_SUM | signoff-1 | 48bee5e |
-| power on the workload, typical corner | report | TOP_POWER | signoff-1 | 48bee5e |
-| flat timing, both levels, both modes | at least 0 | FLAT_RESULT | signoff-1 | 48bee5e |
-| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | CORE_CLOCK | signoff-1 | 48bee5e |
-| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | SAMPLE_CLOCK | signoff-1 | 48bee5e |
-| `ctrl_clk`, `pixel_clk` insertion and skew | 2.7 ns, 0.5 ns | CTRL_PIXEL_CLOCK | signoff-1 | 48bee5e |
-| scan chains shifted at 25 MHz, final netlists | 8 of 8 | SCAN_RESULT | signoff-1 | 48bee5e |
-| control outputs known after reset (Icarus), final netlists | all | FOUR_STATE | signoff-1 | 48bee5e |
+| `grd_top` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks (signoff-1 on top-6: clock slew only) | top-8, signoff-1 | 1ab48df, 48bee5e |
+| `grd_top` setup and hold, sign-off | at least 0 | +0.113 ns, +0.042 ns | top-8 | 1ab48df |
+| static IR drop of both levels added | at most 3% | 1.255% (VDD), 0.197% (VSS) | top-8 | 1ab48df |
+| power on the workload, typical corner | report | 221.7 mW (partitions 36.7 mW each) | top-8 | 1ab48df |
+| flat timing, both levels, both modes, slow and fast | at least 0 | met; worst hold +0.045 ns, removal +0.284 ns | top-8 | 1ab48df |
+| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | 3.540 ns, 0.783 ns | top-8 | 1ab48df |
+| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | **3.194 ns (missed)**, 0.319 ns | top-8 | 1ab48df |
+| `ctrl_clk`, `pixel_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 1.559 ns, 0.382 ns (5.696 ns from `core_clk`); 0.734 ns, 0.034 ns | top-8 | 1ab48df |
+| scan chains shifted at 25 MHz, final netlists | 8 of 8 | 8 of 8 | top-8, signoff-1 | 1ab48df, 48bee5e |
+| control outputs known after reset (Icarus), final netlists | all | all | top-8, signoff-1 | 1ab48df, 48bee5e |
 
 The planned size did not hold. The partitions alone place 81,000 cells, so
 `KERNEL_PHASES` is set to 8, the value that comes nearest, and the
@@ -48,7 +48,43 @@ specification's size section gives the corrected plan.
 
 ## Status
 
-STATUS_TEXT
+Both levels are built from committed files to GDS and hand-off views (GDS,
+LEF, Liberty at the slow, typical and fast corners, each written with one
+corner loaded, netlist, SPEF and the SDC of both modes), and both pass
+`signoff run` whole in `func` and `shift`: `grd_partition` in partition-3 and
+again in signoff-1, `grd_top` in top-8 (`SIGNOFF PASS`, 30 checks). The first
+run of `make signoff` (signoff-1, commit 48bee5e, on top-6) failed only the
+top's clock slew at three flop pins and the clock report; the top's ECO then
+mended the clock slew (top-8). The RTL is frozen.
+
+Open, with its figure in `signoff/pending`:
+
+- `sample_clk` reaches its farthest flop 3.194 ns after the port at the slow
+  corner, against the 2.7 ns of the clock budgets (skew and the fast corner
+  are within them). The tree is 20 buffers deep along the 5 mm strip.
+
+Known weaknesses, none of them a failed check:
+
+- Top-8's layout was made by the ECO stage's commands in a folder of its own
+  and then taken into the main build with that stage's stamp, while sign-off
+  of top-6 still read the main build; `make` from a clean checkout runs the
+  same commands (record top-8). `make signoff` has not yet been run on top-8
+  as a whole; its parts were (record top-8).
+- The strict antenna deck that the flow's notes give for the top's GDS was
+  not run; the sign-off antenna check passes, but it cannot see the
+  partitions' input gates, which diodes beside each partition pin protect.
+- DRC of both levels leaves the SRAMs as black boxes and does not check
+  density.
+- Hold inside the partitions has 42 ps at the top's sign-off and 45 ps in flat
+  timing at the fast corner; setup at the top has 0.113 ns.
+- The top is built on the partition's views from before its ECO, which differ
+  from the hand-off views by at most 3 ps.
+- Three mutants survive sign-off's draw (a product bit in the dropped fraction,
+  a synchronizer stage without reset, and an inverted clock-mux select at a
+  partition clock gate's test enable). None changes a port.
+- The sample clear synchronizer and the reset-domain crossing that it fixes are
+  judged by the bench's deflection monitor only, since the sign-off crossing
+  check does not judge reset-domain crossings.
 
 ## Tools
 
