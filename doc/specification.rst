@@ -665,7 +665,7 @@ RTL freeze
 
 The RTL of both levels is frozen as it stands at commit 5510d14, the last
 commit that changed ``rtl/``. The first full pass of both levels to GDS and
-through the sign-off command (records partition-3 and top-5) was built from
+through the sign-off command (records partition-3 to top-8) was built from
 it. From the freeze on, a change to ``rtl/`` needs a reason from a report, a
 review finding or a failing test, named in its commit message and in the run
 record that follows it, and is run again through the top-level bench, the
