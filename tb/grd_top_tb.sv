@@ -1276,6 +1276,7 @@ module grd_top_tb;
   // test mode without shifting, then functional mode again with partition 0 still disabled
   task automatic test_mode();
     logic [31:0] data;
+    realtime released;
     power_up();
     part_enable = 4'hE;
     write_reg(REG_PART_ENABLE, 32'hE);
@@ -1305,6 +1306,28 @@ module grd_top_tb;
       end
       repeat (50) @(posedge core_clk);
     end
+
+    // Partition 0 ran in test mode and has since had its reset request asserted with its clock
+    // stopped. Back in test mode its reset pin follows rst_n again and its clock runs, so it
+    // must clear its banks anew and show ready only after 1,024 cycles, and by then whether
+    // or not its enable has been set.
+    set_scan_mode(1'b1);
+    released = $realtime;
+    repeat (200) @(posedge core_clk);
+    part_enable = 4'hF;
+    write_reg(REG_PART_ENABLE, 32'hF);
+    repeat (50) @(posedge core_clk);
+    read_reg(REG_STATUS, data);
+    if (data[8]) begin
+      fail($sformatf("STATUS %08x: partition 0 ready before clearing its banks after its reset", data));
+    end
+    #(released + 1100.0 * core_period - $realtime);
+    read_reg(REG_STATUS, data);
+    if (!data[8]) begin
+      fail($sformatf("STATUS %08x: partition 0 not ready 1,100 cycles after its reset ended in test mode",
+                     data));
+    end
+    set_scan_mode(1'b0);
 
     part_enable = 4'hF;
     write_reg(REG_PART_ENABLE, 32'hF);
