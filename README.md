@@ -105,15 +105,32 @@ Known weaknesses, none of them a failed check:
 - The slow and fast timing views are written with the nominal extraction,
   while sign-off scales wire capacitance by 1.12 and 0.88; the manifest marks
   them as estimates.
-- Three mutants survive sign-off's draw. Bit 0 of a multiply lane's low
-  partial product, inverted in the sum, never carries into the kept bits, and
-  `make proofs` proves the lane's output unchanged (survivor 6). The other two
-  act on partition 0 only while its reset request is asserted: its
-  synchronizer's second stage without reset (10) and the inverted test enable
-  of its clock gate (15). The top masks the partition's ready, pixels and
-  saturation with that request, so no bench run, the test-mode run included,
-  sees either at the ports; no proof of that was made. The partition's own
-  draw leaves two more, which were not examined.
+- One mutant of the top's draw survives, and two of the partition's. Bit 0 of
+  a multiply lane's low partial product, inverted in the sum, never carries
+  into the kept bits, and `make proofs` proves the lane's output unchanged
+  (survivor 6). Two more of the top's draw act on partition 0 only while its
+  reset request is asserted: its synchronizer's second stage without reset
+  (10) and the inverted test enable of its clock gate (15). The test-mode run
+  now catches both. It asserts partition 0's request in functional mode, goes
+  back to test mode, where the partition's reset follows `rst_n` and its
+  clock runs, and reads STATUS before and after the 1,024 clearing cycles.
+  With 10 the partition never took the reset and shows ready at once; with 15
+  its clock stays stopped until its enable is set, and it is not ready 1,100
+  cycles after its reset ended. A mutant run of the top with this test, on
+  unchanged RTL and draw, catches 10 and 15 in `test=test_mode` and 29 of 30
+  and 20 of 20 in all, with survivor 6 left.
+- The partition's draw leaves its synchronizer's first stage without reset
+  (4) and `drain_address_in == 12'd0` stuck at 1 in `drain_first` (91).
+  Mutant 4 releases every partition's reset one gated clock cycle early. The
+  specification gives that count but not the latency from `part_ready` to
+  STATUS, and the mutant is in all four partitions, so no run compares one
+  with another, and no run checks the cycle. Mutant 91 clears
+  `part_saturated` on every drain operation instead of only pixel 0's. That
+  changes the partition's ports only if a value sum saturates between two
+  drain operations, and the top sends no row to a partition while its drain
+  runs. That is argued from the drain and the field control, not shown. Both
+  mutants change the partition's own ports, so neither can be proved
+  equivalent there, and no proof at the top was made.
 - The stop-restart regression runs at zero delay without annotated timing, and
   judges lost or mispaired samples through exact images and the deflection
   monitor, not by counting samples.
