@@ -1273,7 +1273,7 @@ module grd_top_tb;
     axi_release();
   endtask
 
-  // test mode without shifting, then functional mode again with partition 0 still disabled
+  // test mode without shifting, functional mode with partition 0 disabled, and test mode again
   task automatic test_mode();
     logic [31:0] data;
     realtime released;
@@ -1307,10 +1307,10 @@ module grd_top_tb;
       repeat (50) @(posedge core_clk);
     end
 
-    // Partition 0 ran in test mode and has since had its reset request asserted with its clock
-    // stopped. Back in test mode its reset pin follows rst_n again and its clock runs, so it
-    // must clear its banks anew and show ready only after 1,024 cycles, and by then whether
-    // or not its enable has been set.
+    // Partition 0 ran in test mode and then sat in functional mode with its reset request
+    // asserted and its clock stopped. Back in test mode its reset follows rst_n and its clock
+    // runs, so it clears its banks anew and is ready 1,024 cycles later, although its enable
+    // is set only 200 cycles in.
     set_scan_mode(1'b1);
     released = $realtime;
     repeat (200) @(posedge core_clk);
@@ -1329,8 +1329,6 @@ module grd_top_tb;
     end
     set_scan_mode(1'b0);
 
-    part_enable = 4'hF;
-    write_reg(REG_PART_ENABLE, 32'hF);
     wait_idle_status(4'hF);
     run_field(0, 200000.0);
   endtask
