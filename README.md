@@ -128,9 +128,12 @@ Known weaknesses, none of them a failed check:
   `part_saturated` on every drain operation instead of only pixel 0's. That
   changes the partition's ports only if a value sum saturates between two
   drain operations, and the top sends no row to a partition while its drain
-  runs. That is argued from the drain and the field control, not shown. Both
-  mutants change the partition's own ports, so neither can be proved
-  equivalent there, and no proof at the top was made.
+  runs. That is argued from the drain and the field control, and was measured
+  but not proved. A monitor bound into each partition for one build, not kept,
+  saw no row between the first and last drain operations on any of the
+  eleven bench runs, and at least 76 core cycles from a drain operation to
+  the next row. Both mutants change the partition's own ports, so neither can
+  be proved equivalent there, and no proof at the top was made.
 - The stop-restart regression runs at zero delay without annotated timing, and
   judges lost or mispaired samples through exact images and the deflection
   monitor, not by counting samples.
