@@ -114,7 +114,7 @@ Known weaknesses, none of them a failed check:
   now catches both. It asserts partition 0's request in functional mode, goes
   back to test mode, where the partition's reset follows `rst_n` and its
   clock runs, and reads STATUS before and after the 1,024 clearing cycles.
-  With 10 the partition never took the reset and shows ready at once; with 15
+  With 10 the partition never took the reset and shows ready at once. With 15
   its clock stays stopped until its enable is set, and it is not ready 1,100
   cycles after its reset ended. A mutant run of the top with this test, on
   unchanged RTL and draw, catches 10 and 15 in `test=test_mode` and 29 of 30
