@@ -53,6 +53,11 @@ report_worst_slack -max
 # driver over its capacitance limit, or driving a pin over its slew limit, is swapped for the next
 # sizes of its kind until the larger cell has at least twice the drive (buf_1 and buf_2 to buf_8).
 # Repair by buffering (repair_design) stops on the routed layout (RSZ-0074).
+# Slew is read against ECO_MAX_SLEW (2.25 ns, 10% under the cells' 2.507), because setup sizing
+# and rerouting come after this read: in top-11 a nand3_1 read at 2.306 ns here reached 2.525 ns
+# at sign-off, once its load was upsized for setup and its net rerouted.
+set max_slew [expr {[info exists ::env(ECO_MAX_SLEW)] ? $::env(ECO_MAX_SLEW) : 2.25}]
+set_max_transition $max_slew [current_design]
 set drivers {}
 foreach check {-max_slew -max_capacitance} {
   # the body runs inside with_output_to_variable's own scope, so the check is put in by value

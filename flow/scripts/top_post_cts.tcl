@@ -218,12 +218,16 @@ set height [[$divider getMaster] getHeight]
 $divider setLocation $mx [expr {$my - $height}]
 $::divider_split setLocation $mx [expr {$my - 2 * $height}]
 # The chain, spaced evenly from the root to the divider, puts the control flops inside the core
-# flops' window at both corners, about 70 ps a stage (slow); with one stage they came 0.46 ns
+# flops' window at both corners, 0.102 ns a stage (slow, routed); with one stage they came 0.46 ns
 # early, with five 0.18 ns (record top-9). In shift mode the divider is a port register of
-# rst_n, whose clock sign-off holds within 1.2 ns of the core port registers' mean: with eleven
-# stages it came 1.51 ns early (record top-9), so the chain has sixteen.
+# rst_n, whose clock sign-off holds within 1.2 ns of the core port registers' mean: with eight
+# stages it came 1.51 ns early (record top-9). With sixteen it came 0.98 ns early, and the
+# control flops ended 0.12 ns after the 0.8 ns window that the core and control flops share
+# (record top-10). The window's early edge was one core register on a branch of the tree, below;
+# with that register on a leaf of its own, fifteen stages are expected to leave about 0.06 ns in
+# the window and 0.12 ns of port skew (record top-11).
 set net [[$root findITerm X] getNet]
-set divider_stages [expr {[info exists ::env(DIVIDER_FEED_STAGES)] ? $::env(DIVIDER_FEED_STAGES) : 16}]
+set divider_stages [expr {[info exists ::env(DIVIDER_FEED_STAGES)] ? $::env(DIVIDER_FEED_STAGES) : 15}]
 for {set step 1} {$step <= $divider_stages} {incr step} {
   set fraction [expr {double($step) / ($divider_stages + 1)}]
   set net [::feed_buffer $block sg13g2_buf_16 divider_feed$step [expr {round($bx + ($mx - $bx) * $fraction)}] \
@@ -233,6 +237,52 @@ foreach pin $::divider_clock_pins {
   $pin connect $net
 }
 utl::info FLW 986 "divider clock pins fed from [$root getName] through $divider_stages buffers"
+global_connect
+
+# registers on branches of the tree
+# The builder hangs a few registers on a branch net beside the tree buffers that it drives, so that
+# they arrive one leaf buffer early: on top-10's layout one core register came at 2.720 ns (slow),
+# 0.08 ns before the next, and set the early edge of the core and control window. A register of
+# core_clk or ctrl_clk on a net of the builder that also drives tree buffers gets a leaf buffer of
+# its own, of the branch driver's kind, beside it. The sample trees below the trunk's taps are left
+# as built (their budgets are met, record top-10).
+set branch_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_\d+_\d+_\d+_(core|ctrl)_clk$} [$net getName]]} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  set driver {}
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[$term isInputSignal]} {
+      if {[string match clkbuf_* [[$term getInst] getName]]} {
+        incr buffers
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        lappend registers $term
+      }
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0 || $driver eq {}} {
+    continue
+  }
+  foreach term $registers {
+    set leaf [odb::dbInst_create $block [$driver getMaster] branch_leaf$branch_index]
+    $leaf setLocation {*}[[$term getInst] getLocation]
+    $leaf setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block branch_leaf${branch_index}_net]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm X] connect $leaf_net
+    $term disconnect
+    $term connect $leaf_net
+    utl::info FLW 979 "[[$term getInst] getName]: moved from branch [$net getName] to [$leaf getName]"
+    incr branch_index
+  }
+}
 global_connect
 
 # clock fanout
