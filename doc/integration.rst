@@ -9,8 +9,8 @@ in two modes, ``func`` and ``shift``. This document gives what a chip team
 needs to place, connect and time it. The function and the registers are in the
 specification and the interface description.
 
-Figures come from the final layouts of release 1.0, partition-4 and top-10,
-made by ``make signoff`` (run signoff-4), and the run is named beside each
+Figures come from the final layouts of release 1.1, partition-4 and top-11,
+made by ``make signoff`` (run signoff-5), and the run is named beside each
 one.
 
 Hand-off set
@@ -67,7 +67,7 @@ folder and on any environment variable read, and compares the arrival at every
 input, the required time at every output and the worst slacks with those of
 the project's SDC on the final database at the slow corner. On the layouts of
 partition-3 and top-8, where the check was written, they agreed to 0.1 ps in
-both modes of both levels; signoff-4 runs it on the release's layouts.
+both modes of both levels; signoff-5 runs it on the release's layouts.
 
 Pins
 ====
@@ -242,7 +242,7 @@ the extracted parasitics of the final layouts. Earliest, latest and skew come
 from the flat clock report of both levels (``make clock-report``), and the
 mean arrival at the top's own registers from sign-off.
 
-.. list-table:: Clock insertion, run top-10 (ns)
+.. list-table:: Clock insertion, run top-11 (ns)
    :header-rows: 1
 
    * - clock
@@ -256,74 +256,74 @@ mean arrival at the top's own registers from sign-off.
    * - ``core_clk``
      - ``core_clk`` port
      - slow
-     - 2.720
-     - 3.365
-     - 0.646
-     - 2.837
+     - 2.789
+     - 3.362
+     - 0.573
+     - 2.835
      - 5.1 / 0.8
    * - ``core_clk``
      - ``core_clk`` port
      - fast
-     - 1.248
-     - 1.659
-     - 0.411
-     - 1.262
+     - 1.271
+     - 1.652
+     - 0.381
+     - 1.261
      - 5.1 / 0.8
    * - ``ctrl_clk``
      - ``core_clk`` port
      - slow
-     - 3.448
-     - 3.639
-     - 0.191
-     - 3.443
-     - with ``core_clk``, 0.8: missed (0.920)
+     - 3.435
+     - 3.513
+     - 0.079
+     - 3.331
+     - with ``core_clk``, 0.8 (0.725)
    * - ``ctrl_clk``
      - ``core_clk`` port
      - fast
-     - 1.532
-     - 1.642
-     - 0.110
-     - 1.499
-     - with ``core_clk``, 0.8 (0.411)
+     - 1.517
+     - 1.582
+     - 0.065
+     - 1.449
+     - with ``core_clk``, 0.8 (0.381)
    * - ``ctrl_clk``
      - divider output
      - slow
-     - 0.930
-     - 1.121
-     - 0.191
+     - 1.031
+     - 1.109
+     - 0.079
      -
      - 2.7 / 0.5
    * - ``ctrl_clk``
      - divider output
      - fast
-     - 0.426
-     - 0.536
-     - 0.110
+     - 0.462
+     - 0.527
+     - 0.065
      -
      - 2.7 / 0.5
    * - ``sample_clk``
      - ``sample_clk`` port
      - slow
-     - 1.726
-     - 2.154
-     - 0.427
-     - 2.046
+     - 1.840
+     - 2.253
+     - 0.413
+     - 2.058
      - 2.7 / 0.6
    * - ``sample_clk``
      - ``sample_clk`` port
      - fast
-     - 0.872
-     - 1.074
-     - 0.201
-     - 0.933
+     - 0.968
+     - 1.158
+     - 0.189
+     - 0.938
      - 2.7 / 0.6
    * - ``pixel_clk``
      - ``pixel_clk`` port
      - slow
-     - 0.690
-     - 0.724
-     - 0.035
-     - 0.686
+     - 0.688
+     - 0.723
+     - 0.034
+     - 0.684
      - 2.7 / 0.5
    * - ``pixel_clk``
      - ``pixel_clk`` port
@@ -331,27 +331,32 @@ mean arrival at the top's own registers from sign-off.
      - 0.309
      - 0.327
      - 0.018
-     - 0.299
+     - 0.298
      - 2.7 / 0.5
 
-The earliest and latest ``core_clk`` sinks are registers of the top, and the
-partitions' flops arrive within them (at most 3.325 ns slow). The mean arrival
-is that of the port registers in sign-off, from which the port budgets count. The budgets are those of the specification, Clock budgets.
+The latest ``core_clk`` sink is a register of the top at both corners. The
+earliest lies in partition 1, a flop at the slow corner and an SRAM clock pin
+at the fast corner, and the partitions' flops and SRAMs arrive at most
+3.255 ns after the port at the slow corner. The core and control sinks taken
+together span 0.725 ns at the slow corner and 0.381 ns at the fast corner, so
+the 0.8 ns skew budget that they share is met at both corners (top-11). The
+mean arrival is that of the port registers in sign-off, from which the port
+budgets count. The budgets are those of the specification, Clock budgets.
 
 Control phase
 -------------
 
 The AXI4-Lite slave runs on ``ctrl_clk``, which the top divides from
-``core_clk`` and which reaches the control registers at 3.448 to 3.639 ns
-(slow) and 1.532 to 1.642 ns (fast) from the ``core_clk`` port, within or just
-after the core registers' arrivals of 2.720 to 3.365 ns and 1.248 to 1.659 ns
-(top-10). ``ctrl_phase``,
+``core_clk`` and which reaches the control registers at 3.435 to 3.513 ns
+(slow) and 1.517 to 1.582 ns (fast) from the ``core_clk`` port. At the slow
+corner this is just after the core sinks' arrivals of 2.789 to 3.362 ns, and at
+the fast corner it is within their 1.271 to 1.652 ns (top-11). ``ctrl_phase``,
 launched by a core register, is high in each core cycle that ends on a rising
 edge of ``ctrl_clk``, so that a master on ``core_clk`` can tell which edges
 the slave samples. The AXI budgets count from the mean arrival of ``ctrl_clk``
 and ``ctrl_phase`` from that of ``core_clk``. The timing views give
-``ctrl_phase`` 3.97 ns (slow), 2.53 ns (typical) and 1.75 ns (fast) from the
-``core_clk`` port at 10 fF, rising (top-10).
+``ctrl_phase`` 4.12 ns (slow), 2.63 ns (typical) and 1.80 ns (fast) from the
+``core_clk`` port at 10 fF, rising (top-11).
 
 Reset
 =====
@@ -428,7 +433,7 @@ To shift, ``scan_mode``, ``scan_enable`` and ``rst_n`` are held high and every
 clock port runs at 25 MHz. The control chain shifts on ``core_clk`` through the
 clock mux.
 
-.. list-table:: Scan chains, run top-10
+.. list-table:: Scan chains, run top-11
    :header-rows: 1
 
    * - chain
@@ -464,9 +469,9 @@ clock mux.
 
 A simulation of the final netlists shifts a random stream through all eight
 chains at 25 MHz and measures each chain's length (``scripts/scan_shift.py``).
-All eight passed at the lengths above (top-10). Shift timing is signed off in
-``shift`` mode, with 4.194 ns of setup slack at the slow corner and 0.038 ns
-of hold slack at the fast corner (top-10).
+All eight passed at the lengths above (top-11). Shift timing is signed off in
+``shift`` mode, with 4.205 ns of setup slack at the slow corner and 0.051 ns
+of hold slack at the fast corner (top-11).
 
 Power
 =====
@@ -476,7 +481,7 @@ net's pins are 37 horizontal TopMetal2 straps, 5.0 um wide and running from
 x 8.46 um to 5,376.18 um, one every 75.6 um with the two nets alternating, and
 its share of the TopMetal1 and TopMetal2 ring and TopMetal1 straps. The
 workload draws 221.2 mW at the typical corner, of which each partition draws
-36.7 mW (top-10, partition-4).
+36.7 mW (top-11, partition-4).
 
 .. list-table::
    :header-rows: 1
@@ -529,20 +534,20 @@ TopMetal1 straps), and ``scripts/ir_sum.py`` adds the two.
      - share
      - run
    * - ``grd_top``
-     - 0.438% (5.26 mV)
-     - 0.106% (1.28 mV)
+     - 0.418% (5.01 mV)
+     - 0.108% (1.29 mV)
      - 1.5%
-     - top-10
+     - top-11
    * - ``grd_partition``
      - 0.065% (0.78 mV)
      - 0.058% (0.70 mV)
      - 1.5%
      - partition-4
    * - both added
-     - 0.504%
-     - 0.164%
+     - 0.483%
+     - 0.166%
      - 3%
-     - signoff-4
+     - signoff-5
 
 Any drop in the chip's grid up to the TopMetal2 straps comes on top of these
 figures.
@@ -565,8 +570,6 @@ edge, which the top reaches along the south margin.
 Not checked
 ===========
 
-- At the slow corner the control flops end 0.920 ns after the earliest core
-  flop, against the 0.8 ns of the clock budgets (top-10). It is an open item.
 - The slow and fast timing views were written with the nominal extraction,
   while sign-off scales wire capacitance by 1.12 and 0.88. The fast views pair
   standard cells at -40 C with the SRAM's only fast Liberty, at -55 C. The
@@ -578,7 +581,7 @@ Not checked
   shapes coincide.
 - DRC of both levels treats the SRAMs as black boxes and does not check
   density. The stricter antenna deck passes on both GDS (two gates of the top
-  at 200.5, within its 10% margin).
+  at 200.7 in top-11, within its 10% margin).
 - Current density and dynamic drop were not analysed.
 - Test mode with ``scan_enable`` low (capture) has no constraints, and no
   test patterns or fault coverage were made.

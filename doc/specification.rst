@@ -527,8 +527,8 @@ Size
 ``KERNEL_PHASES`` is 8. The plan estimated 15,000 cells for each partition
 and 18,000 for the top's own logic, about 78,000 placed cells in all. The
 first synthesis of each level gave the counts below, with ABC's buffers
-removed. The placed counts are those of the final layouts of release 1.0
-(partition-4 and top-10, run signoff-4), with the tie, tap, antenna, repair,
+removed. The placed counts are those of the final layouts of release 1.1
+(partition-4 and top-11, run signoff-5), with the tie, tap, antenna, repair,
 clock tree and scan cells that the flow adds.
 
 .. list-table::
@@ -545,11 +545,11 @@ clock tree and scan cells that the flow adds.
    * - ``grd_top``, own logic
      - 18,000
      - 44,807
-     - 63,285
+     - 63,301
    * - all levels
      - 78,000
      - 110,947
-     - 148,113
+     - 148,129
 
 The partitions alone hold 84,800 placed cells, so no depth of the kernel
 tables brings the whole near 78,000. The tables are registers in the control
