@@ -271,6 +271,26 @@ from its clock tree and are estimates.
      -
      -
      - `stop-restart-2 <stop-restart-2.rst>`_
+   * - top-11
+     - 705ccfb
+     - GDS after ECO, SIGNOFF PASS (signoff-5); every script passes, core and control flops together 0.725 ns against 0.8
+     - +0.129
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1,061,745
+     - `top-11 <top-11.rst>`_
+   * - signoff-5
+     - 705ccfb
+     - ``make signoff`` from an empty ``build/`` in one run: both levels SIGNOFF PASS, every script passes; release runs
+     - +0.129
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1,061,745
+     - `signoff-5 <signoff-5.rst>`_
 
 Records without a row: `flat-1 <flat-1.rst>`_ and `flat-2 <flat-2.rst>`_
 (flat timing and clock reports across both levels), `scan-1 <scan-1.rst>`_.

@@ -17,42 +17,40 @@ two-port SRAMs in all. It runs at 100 MHz on `core_clk`, with a divided
 
 The specification, the interface description, the integration reference and
 the review table are in `doc/`. The runs behind every figure are in `runs/`.
-The RTL is frozen at commit 5510d14 (specification, RTL freeze). Release 1.0
-is tagged `v1.0`; its notes are below.
+The RTL is frozen at commit 5510d14 (specification, RTL freeze). Release 1.1
+is tagged `v1.1`; its notes are below.
 
 ## Targets and results
 
-Every figure below comes from signoff-4 (partition-4 and top-10): `make
-signoff` of commit fc91b34 from an empty `build/`, finished in the same
-checkout at commit 1450695, which changes only the top's ECO (record
-signoff-4).
+Every figure below comes from signoff-5 (partition-4 and top-11): one `make
+signoff` of commit 705ccfb from an empty `build/` (record signoff-5).
 
 | target | goal | measured | run | commit |
 |---|---|---|---|---|
-| core cycles per sample (`workload`) | at most 4 | 4 | signoff-4 bench | 1450695 |
-| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | signoff-4 bench | 1450695 |
-| RTL line and branch coverage | 90% | 99.6%, 97.8% | signoff-4 | 1450695 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27 of 30, 20 of 20; of 3 survivors one proved equivalent (`make proofs`) | signoff-4 | 1450695 |
-| placed cells, all levels | about 78,000 (plan) | 148,113 (4 x 21,207 and 63,285) | signoff-4 | 1450695 |
-| `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 checks | signoff-4 | 1450695 |
-| `grd_partition` setup and hold | at least 0 | +0.313 ns, +0.030 ns | signoff-4 | 1450695 |
-| `grd_partition` static IR drop | at most 1.5% | 0.065% | signoff-4 | 1450695 |
-| `grd_top` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks | signoff-4 | 1450695 |
-| `grd_top` setup and hold | at least 0 | +0.160 ns, +0.016 ns | signoff-4 | 1450695 |
-| static IR drop of both levels added | at most 3% | 0.504% (VDD), 0.164% (VSS) | signoff-4 | 1450695 |
-| power on the workload, typical corner | report | 221.2 mW (partitions 36.7 mW each) | signoff-4 | 1450695 |
-| flat timing, both levels, both modes, slow and fast | at least 0 | met; worst setup +0.381 ns, hold +0.032 ns, removal +0.304 ns | signoff-4 | 1450695 |
-| recovery and removal per reset domain, both modes and corners | at least 0 | 12 domains, all met; worst removal +0.304 ns (fast) | signoff-4 | 1450695 |
-| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | 3.325 ns, 0.646 ns | signoff-4 | 1450695 |
-| `core_clk` and `ctrl_clk` flops together, slow | 0.8 ns | **0.920 ns (missed)**; 0.411 ns fast | signoff-4 | 1450695 |
-| `ctrl_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 1.121 ns, 0.191 ns from the divider; 3.448 to 3.639 ns from `core_clk` | signoff-4 | 1450695 |
-| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | 2.154 ns, 0.427 ns | signoff-4 | 1450695 |
-| `pixel_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 0.724 ns, 0.035 ns | signoff-4 | 1450695 |
-| strict antenna deck, both GDS | none over 220 | none; 2 gates at 200.5 (top), 0 over 200 (partition) | signoff-4 | 1450695 |
-| scan chains shifted at 25 MHz, final netlists | 8 of 8 | 8 of 8 | signoff-4 | 1450695 |
-| control outputs known after reset (Icarus), final netlists | all | all | signoff-4 | 1450695 |
-| stop-restart on the final netlists, 3 seeds | pass | 3 of 3 | signoff-4 | 1450695 |
-| hand-off set and stand-alone SDCs | checked | `HANDOFF PASS`: both levels; stand-alone SDCs read with no message and agree with the project SDC | signoff-4 | 1450695 |
+| core cycles per sample (`workload`) | at most 4 | 4 | signoff-5 bench | 705ccfb |
+| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | signoff-5 bench | 705ccfb |
+| RTL line and branch coverage | 90% | 99.6%, 97.8% | signoff-5 | 705ccfb |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (29 of 30 in the release run, which set 16 aside); survivor 6 proved equivalent (`make proofs`) | signoff-5 | 705ccfb |
+| placed cells, all levels | about 78,000 (plan) | 148,129 (4 x 21,207 and 63,301) | signoff-5 | 705ccfb |
+| `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 checks | signoff-5 | 705ccfb |
+| `grd_partition` setup and hold | at least 0 | +0.313 ns, +0.030 ns | signoff-5 | 705ccfb |
+| `grd_partition` static IR drop | at most 1.5% | 0.065% | signoff-5 | 705ccfb |
+| `grd_top` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks | signoff-5 | 705ccfb |
+| `grd_top` setup and hold | at least 0 | +0.129 ns, +0.051 ns | signoff-5 | 705ccfb |
+| static IR drop of both levels added | at most 3% | 0.483% (VDD), 0.166% (VSS) | signoff-5 | 705ccfb |
+| power on the workload, typical corner | report | 221.2 mW (partitions 36.7 mW each) | signoff-5 | 705ccfb |
+| flat timing, both levels, both modes, slow and fast | at least 0 | met; worst setup +0.425 ns, hold +0.061 ns, removal +0.292 ns | signoff-5 | 705ccfb |
+| recovery and removal per reset domain, both modes and corners | at least 0 | 12 domains, all met; worst removal +0.292 ns (fast) | signoff-5 | 705ccfb |
+| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | 3.255 ns, 0.573 ns | signoff-5 | 705ccfb |
+| `core_clk` and `ctrl_clk` flops together, slow | 0.8 ns | 0.725 ns; 0.381 ns fast | signoff-5 | 705ccfb |
+| `ctrl_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 1.109 ns, 0.079 ns from the divider; 3.435 to 3.513 ns from `core_clk` | signoff-5 | 705ccfb |
+| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | 2.253 ns, 0.413 ns | signoff-5 | 705ccfb |
+| `pixel_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 0.723 ns, 0.034 ns | signoff-5 | 705ccfb |
+| strict antenna deck, both GDS | none over 220 | none; 2 gates at 200.7 (top), 0 over 200 (partition) | signoff-5 | 705ccfb |
+| scan chains shifted at 25 MHz, final netlists | 8 of 8 | 8 of 8 | signoff-5 | 705ccfb |
+| control outputs known after reset (Icarus), final netlists | all | all | signoff-5 | 705ccfb |
+| stop-restart on the final netlists, 3 seeds | pass | 3 of 3 | signoff-5 | 705ccfb |
+| hand-off set and stand-alone SDCs | checked | `HANDOFF PASS`: both levels; stand-alone SDCs read with no message and agree with the project SDC | signoff-5 | 705ccfb |
 
 The planned size did not hold. The partitions alone place 84,800 cells, so
 `KERNEL_PHASES` is set to 8, the value that comes nearest, and the
@@ -60,42 +58,27 @@ specification's size section gives the corrected plan.
 
 ## Status
 
-Both levels are built from committed files to GDS and hand-off views by one
-`make signoff`, and both pass `signoff run` whole in `func` and `shift` at the
-slow, typical and fast corners: `grd_partition` (partition-4) and `grd_top`
-(top-10), in run signoff-4. The flow gives the same databases bit for bit at
-its fixed thread counts (record signoff-2), so a clean checkout of the release
-commit rebuilds these layouts.
+The design is signed off. One `make signoff` of commit 705ccfb, from a clean
+clone with an empty `build/`, built both levels from RTL to GDS, their ECOs
+and hand-off views, gave `SIGNOFF PASS` for `grd_partition` (partition-4) and
+`grd_top` (top-11) in `func` and `shift` at the slow, typical and fast
+corners, and every project script passed (run signoff-5). `signoff/pending`
+is empty. The flow gives the same databases bit for bit at its fixed thread
+counts (records signoff-2 and signoff-5).
 
-Signoff-4 is `make signoff` of commit fc91b34 from an empty `build/`, whose
-top failed only its slew and setup (-0.055 ns) after the ECO, continued in the
-same checkout at commit 1450695, which changes the top's ECO alone: every
-stage up to the top's routed layout was skipped by its content stamp, and the
-ECO, the GDS, the views, both sign-off runs and every script ran again (record
-signoff-4).
-
-Closed in this release: `sample_clk` insertion (3.194 ns in top-8, now
-2.154 ns against 2.7) with a trunk of its own; the control divider moved from
-the end of the core tree to a feed from its root (control flops 5.3 to 5.7 ns
-from the port in top-8, now 3.4 to 3.6 ns); the strict antenna deck on both
-GDS, with diodes at every SRAM address pin; recovery and removal per reset
-domain in both modes at both corners; the stop-restart regression on the final
-netlists; the hand-off set with stand-alone constraints.
-
-Open, with its figure in `signoff/pending`:
-
-- At the slow corner the control flops end 0.920 ns after the earliest core
-  flop, against 0.8 ns (the core flops alone span 0.646 ns; the fast corner
-  0.411 ns). The divider's tap is bound on the other side by sign-off's port
-  skew of the divider in shift mode. Two layouts were built (top-9, top-10);
-  a feed of fourteen stages, predicted to meet both by about 0.03 ns, was not
-  built (record top-10). The design is therefore not signed off against this
-  budget of the project's clock report.
+Closed since release 1.0: the core and control flops together span 0.725 ns
+at the slow corner against 0.8 (0.920 in top-10). Each register that the tree
+builder had hung on a branch net beside tree buffers gets a leaf buffer of
+its own, and the divider feed has fifteen stages instead of sixteen, which
+leaves the divider's port skew in `shift` at 1.068 ns against 1.2 (record
+top-11). The top's ECO reads slew 10% under the cells' limit, since setup
+sizing after its read had pushed one net 0.02 ns over. The test-mode run now
+catches the top's mutants 10 and 15.
 
 Known weaknesses, none of them a failed check:
 
-- Hold has 0.030 ns inside the partitions at their sign-off and 0.032 ns in
-  flat timing at the fast corner.
+- Hold has 0.030 ns inside the partitions at their sign-off and 0.061 ns in
+  flat timing at the fast corner (signoff-5).
 - The top is built on the partition's views from before its ECO, which differ
   from the hand-off views by at most 3 ps.
 - DRC of both levels leaves the SRAMs as black boxes and does not check
@@ -105,7 +88,7 @@ Known weaknesses, none of them a failed check:
 - The slow and fast timing views are written with the nominal extraction,
   while sign-off scales wire capacitance by 1.12 and 0.88; the manifest marks
   them as estimates.
-- One mutant of the top's draw survives, and two of the partition's. Bit 0 of
+- Two mutants of the top's draw survive, and two of the partition's. Bit 0 of
   a multiply lane's low partial product, inverted in the sum, never carries
   into the kept bits, and `make proofs` proves the lane's output unchanged
   (survivor 6). Two more of the top's draw act on partition 0 only while its
@@ -116,58 +99,86 @@ Known weaknesses, none of them a failed check:
   clock runs, and reads STATUS before and after the 1,024 clearing cycles.
   With 10 the partition never took the reset and shows ready at once. With 15
   its clock stays stopped until its enable is set, and it is not ready 1,100
-  cycles after its reset ended. A mutant run of the top with this test, on
-  unchanged RTL and draw, catches 10 and 15 in `test=test_mode` and 29 of 30
-  and 20 of 20 in all, with survivor 6 left.
-- The partition's draw leaves its synchronizer's first stage without reset
-  (4) and `drain_address_in == 12'd0` stuck at 1 in `drain_first` (91).
-  Mutant 4 releases every partition's reset one gated clock cycle early. The
+  cycles after its reset ended. Signoff-5 catches 10 and 15 in
+  `test=test_mode`, and 28 of 30 and 20 of 20 in all, with survivors 6 and
+  16 (below).
+- The partition's draw leaves its synchronizer's first stage without reset (4)
+  and `drain_address_in == 12'd0` stuck at 1 in `drain_first` (91). Mutant 4
+  releases every partition's reset one gated clock cycle early. The
   specification gives that count but not the latency from `part_ready` to
   STATUS, and the mutant is in all four partitions, so no run compares one
-  with another, and no run checks the cycle. Mutant 91 clears
-  `part_saturated` on every drain operation instead of only pixel 0's. That
-  changes the partition's ports only if a value sum saturates between two
-  drain operations, and the top sends no row to a partition while its drain
-  runs. That is argued from the drain and the field control, and was measured
-  but not proved. A monitor bound into each partition for one build, not kept,
-  saw no row between the first and last drain operations on any of the
-  eleven bench runs, and at least 76 core cycles from a drain operation to
-  the next row. Both mutants change the partition's own ports, so neither can
-  be proved equivalent there, and no proof at the top was made.
+  with another, and no run checks the cycle. Only the partition's own pins
+  show it. From the rise of its `rst_n` pin, partition 0 raises `part_ready`
+  on the 1,027th gated clock edge in functional mode and on the 1,025th in
+  test mode, which bypasses the synchronizer. With mutant 4 the functional
+  count is 1,026, the specification's two stages plus its 1,024 clearing
+  cycles, so a check of the absolute count would pass the mutant and fail the
+  design. The two stages alone do fix the difference between the modes. A
+  check of that difference on partition 0's pins, tried in the bench, caught
+  mutant 4 in `test_mode`, with 30 of 30 and 19 of 20 caught in the
+  partition's draw, and passed on the partition's synthesized netlist. It was
+  reverted, because sign-off's design check rejects a bench that reaches
+  inside `dut` at both levels, and the top's mutant bench is built on a
+  flattened top that has no `u_partition0`. Mutant 91 clears `part_saturated`
+  on every drain operation instead of only pixel 0's. That changes the
+  partition's ports only if a value sum saturates between two drain
+  operations, and the top sends no row to a partition while its drain runs.
+  That is argued from the drain and the field control, and was measured but
+  not proved. A monitor bound into each partition for one build, not kept, saw
+  no row between the first and last drain operations on any of the eleven
+  bench runs, and at least 76 core cycles from a drain operation to the next
+  row. Both mutants change the partition's own ports, so neither can be proved
+  equivalent there, and no proof at the top was made.
 - The stop-restart regression runs at zero delay without annotated timing, and
   judges lost or mispaired samples through exact images and the deflection
   monitor, not by counting samples.
 - The sample clear synchronizer and the reset-domain crossing that it fixes are
   judged by the bench's deflection monitor only, since the sign-off crossing
   check does not judge reset-domain crossings.
-- A comment in `flow/scripts/top_post_cts.tcl` says the divider came 1.51 ns
-  early "with eleven stages"; top-9 had eight. It is left as released so that
-  the release commit's flow equals the run's.
+- In signoff-5 the top's mutant 16 (`u_sample_clear_sync.caught` never
+  reset) counts as a survivor, because sign-off's analysis of it stopped
+  unfinished on a loaded machine. In signoff-4 and in the release run of
+  signoff-5 the same analysis finished and set the mutant aside (29 of 30
+  caught, record signoff-5). No bench run catches it, so the verdict depends
+  on the machine's load.
+- The partition's timing views are written with the constraints' driving
+  cell on every input, which `write_timing_model` counts into the arcs from
+  the clock pin, so the top's own sign-off may read hold at the partitions'
+  pins better than it is. Flat timing of both netlists does not use the views,
+  and met hold by 0.061 ns (signoff-5). The difference was not measured.
+- The divider's port skew in `shift` (1.068 ns against 1.2) and the core and
+  control window (0.725 ns against 0.8) leave 0.13 and 0.075 ns, and each
+  stage of the divider feed moves both by 0.10 ns.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. Its flow and design files are those of commit
-1450695; later commits up to the tag change only documents, records and
-`signoff/pending`. A release runs `signoff run --release` on each level after
-`make signoff`, on the same layouts, since the command compares its figures
-with the record that `--record` wrote and refuses both flags in one run.
+Release 1.1 is tagged `v1.1`. Its flow, design and bench files are those of
+commit 705ccfb; later commits up to the tag change only documents, records
+and `signoff/pending`. A release runs `signoff run --release` on each level
+after `make signoff`, on the same layouts, since the command compares its
+figures with the record that `--record` wrote and refuses both flags in one
+run.
 
-- Runs behind it: signoff-4 (`make signoff`, partition-4 and top-10), with
-  `signoff run --release` on both levels (`SIGNOFF PASS grd_partition: 29 passed`, `SIGNOFF PASS grd_top: 30 passed`, the record check among them); signoff-2 shows that
-  the flow rebuilds its layouts bit for bit; the records top-9, top-10 and
-  signoff-3 give the clock tree work.
+- Runs behind it: signoff-5 (`make signoff` of 705ccfb from an empty `build/`,
+  partition-4 and top-11), with `signoff run --release` on both levels
+  (`SIGNOFF PASS grd_partition: 29 passed`, `SIGNOFF PASS grd_top: 30 passed`, the record
+  check among them). The records top-9 to top-11 give the clock tree work.
+- Changes from release 1.0: the top's clock tree after the builder and its
+  ECO's slew read (record top-11), the test-mode run of the bench, and the
+  empty `signoff/pending`. The partition's layout is unchanged.
 - Hand-off set (`make handoff`, `build/handoff/`): for `grd_partition` and
   `grd_top`, GDS, LEF abstract, Liberty at the slow, typical and fast corners
   (each written with one corner loaded), the final netlist with scan and
   antenna diodes, SPEF, and stand-alone SDCs of `func` and `shift` whose port
-  budgets name their reference register; `MANIFEST.rst` lists every file with
+  budgets name their reference register. `MANIFEST.rst` lists every file with
   its SHA-256, the commit, the runs and the models behind each view. The SRAM
-  has Liberty at all three corners; the slow and fast views rest on the
+  has Liberty at all three corners, and the slow and fast views rest on the
   nominal extraction and are marked as estimates. `doc/integration.rst` is the
   chip team's reference.
-- Open: the core and control flops together span 0.920 ns at the slow corner
-  against 0.8 ns (above); the design is not signed off against that budget.
 - Known weaknesses: as listed under Status.
+
+Release 1.0 (tag `v1.0`, commit 1450695, run signoff-4) missed the budget of
+the core and control flops together (0.920 ns against 0.8).
 
 ## Tools
 
