@@ -24,7 +24,8 @@ for input in "${inputs[@]}"; do
   fi
 done
 
-digest=$(sha256sum "${inputs[@]}" | sha256sum | cut -d' ' -f1)
+# contents only, in order, so that a checkout or build folder may move
+digest=$(for input in "${inputs[@]}"; do sha256sum <"$input"; done | sha256sum | cut -d' ' -f1)
 ready=1
 for output in "${outputs[@]}"; do
   [ -f "$output" ] || ready=0
