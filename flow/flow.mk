@@ -33,6 +33,7 @@ partition-floorplan: partition-synth
 partition-place: partition-floorplan
 	$(STAGE) $(PARTITION_STAMPS)/place $(PARTITION_RESULTS)/3_place.odb \
 	  -- $(PARTITION_STAMPS)/floorplan $(PARTITION_CONFIG) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/place_repair.tcl \
+	     $(SCRIPTS)/partition_global_place.tcl $(SCRIPTS)/spare_cells.tcl \
 	  -- $(ORFS_PARTITION) do-place
 
 partition-cts: partition-place
@@ -145,7 +146,8 @@ partition-check-placed: partition-place
 # message that the check must give.
 partition-check-placed-cases: partition-place
 	@for case in tests/cases/grd_partition_unmatched.sdc tests/cases/grd_partition_unconstrained.sdc \
-	             tests/cases/grd_partition_broken_macro.tcl tests/cases/grd_partition_unconnected_supply.tcl; do \
+	             tests/cases/grd_partition_broken_macro.tcl tests/cases/grd_partition_unconnected_supply.tcl \
+	             tests/cases/grd_partition_missing_spare.tcl; do \
 	  name=$$(basename $$case); name=$${name%.*}; \
 	  log=$(PARTITION_WORK)/logs/ihp-sg13g2/grd_partition/base/check_placed_case_$$name.log; \
 	  expected=$$(sed -n 's/^# check_placed rejects: //p' $$case); \

@@ -445,8 +445,17 @@ def clock_root(design, net, cells):
     return f"loop at {plain(net)}"
 
 
+# Spare flops are left out: their clock is tied low, so they belong to no chain.
+def spare_flop(design, name):
+    clock = net_of(design.cells[name][1], "CLK")
+    driver = design.driver.get(clock)
+    return (plain(name).startswith("spare_") and driver is not None and driver[0] != "port"
+            and design.cells[driver[0]][0] == "sg13g2_tielo")
+
+
 def scan_flops(design, cells):
-    return [name for name, (cell, _) in design.cells.items() if "SCD" in cells.get(cell, {"pins": {}})["pins"]]
+    return [name for name, (cell, _) in design.cells.items()
+            if "SCD" in cells.get(cell, {"pins": {}})["pins"] and not spare_flop(design, name)]
 
 
 def trace_chain(design, start, cells, partition_length=None):

@@ -51,7 +51,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PARTITION_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PARTITION_SCRIPTS)/partition_global_place.tcl
+# spare cell groups on a 140 um grid, so that a register lies within 99 um of a grid point
+export SPARE_PITCH = 140
+export SPARE_COVER = 95
+export SPARE_GROUPS = 33
 export POST_DETAIL_PLACE_TCL = $(PARTITION_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.0
