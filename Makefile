@@ -70,6 +70,7 @@ signoff: partition-views-eco top-views
 	  FOUR_STATE_DIR=$(BUILD)/four_state_final; \
 	step stop_restart $(MAKE) stop-restart-final; \
 	step handoff $(MAKE) handoff; \
+	step gds_structures $(MAKE) gds-structures; \
 	echo "=== antenna_strict"; if wait $$antenna; then result=pass; else result=FAIL; status=1; fi; \
 	tail -n 3 $(SIGNOFF_DIR)/antenna_strict.log; echo "$$result antenna_strict" | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	echo; cat $(SIGNOFF_DIR)/summary.txt; exit $$status

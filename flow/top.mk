@@ -21,7 +21,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspa
            PARTITION_ABSTRACT=$(abspath $(TOP_PARTITION)) PARTITION_GDS=$(abspath $(PARTITION_GDS_FILE))
 TOP_STAGE = $(TOP_SCRIPTS)/stage.sh
 
-.PHONY: top-synth top-floorplan top-place top-place-layout top-picture top-routed-picture top-cts top-route top-finish top-eco top-gds top-views top-early
+.PHONY: gds-structures gds-structures-case top-synth top-floorplan top-place top-place-layout top-picture top-routed-picture top-cts top-route top-finish top-eco top-gds top-views top-early
 
 # Slack of a stage's database with one corner loaded at a time, in TOP_WORK/reports.
 top_corner_reports = for corner in slow fast; do \
@@ -49,7 +49,7 @@ top-floorplan: top-synth
 # placement, and its reports in both modes
 top-place: top-place-layout
 	$(TOP_STAGE) $(TOP_STAMPS)/place_reports $(TOP_WORK)/placed_func.txt $(TOP_WORK)/placed_shift.txt \
-	  -- $(TOP_STAMPS)/place $(TOP_SDC) $(TOP_SCRIPTS)/top_report.tcl \
+	  -- $(TOP_STAMPS)/place $(TOP_SDC) $(TOP_SCRIPTS)/top_report.tcl $(TOP_SCRIPTS)/check_spares.tcl \
 	  -- bash -c 'for sdc in $(TOP_SDC); do \
 	       $(ORFS_TOP) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_report.tcl) \
 	         RUN_LOG_NAME_STEM=top_report_$$(basename $$sdc .sdc) REPORT_ODB=$(abspath $(TOP_WORK)/placed.odb) \
@@ -60,6 +60,7 @@ top-place-layout: top-floorplan
 	$(TOP_STAGE) $(TOP_STAMPS)/place $(TOP_WORK)/placed.odb \
 	  -- $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(TOP_FLOW_SDC) $(TOP_SCRIPTS)/top_scan_stitch.tcl \
 	     $(TOP_SCRIPTS)/top_pins.tcl $(TOP_SCRIPTS)/top_place_repair.tcl $(TOP_SCRIPTS)/top_legal.tcl \
+	     $(TOP_SCRIPTS)/spare_cells.tcl \
 	  -- bash -c '$(ORFS_TOP) do-place && cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb'
 
 top-cts: top-place-layout
@@ -111,10 +112,41 @@ top-eco: top-finish
 	     $(ORFS_TOP_ECO) do-6_report NUM_CORES=8 && \
 	     $(call top_corner_reports,6_eco,$(TOP_ECO)/6_final.odb,REPORT_SPEF=$(abspath $(TOP_ECO)/6_final.spef))'
 
+# The partition's GDS enters the merge with its kit cells emptied, so that the top's GDS defines
+# every standard cell and SRAM once, from the kit, and the partitions refer to those cells.
+KIT_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+          $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+TOP_PARTITION_GDS = $(TOP_WORK)/grd_partition_for_top.gds
 top-gds: top-eco partition-eco
 	$(TOP_STAGE) $(TOP_STAMPS)/gds $(TOP_ECO)/6_final.gds \
-	  -- $(TOP_STAMPS)/eco $(TOP_CONFIG) $(PARTITION_GDS_FILE) \
-	  -- $(ORFS_TOP_ECO) do-gds
+	  -- $(TOP_STAMPS)/eco $(TOP_CONFIG) $(PARTITION_GDS_FILE) $(TOP_SCRIPTS)/strip_gds.py \
+	  -- bash -c 'QT_QPA_PLATFORM=offscreen klayout -zz -r $(TOP_SCRIPTS)/strip_gds.py -rd source=$(PARTITION_GDS_FILE) \
+	       -rd kit="$(KIT_GDS)" -rd out=$(TOP_PARTITION_GDS) && \
+	     $(ORFS_TOP_ECO) do-gds PARTITION_GDS=$(abspath $(TOP_PARTITION_GDS))'
+
+# structures of both levels' GDS, with their placements; a kit cell with other shapes than the
+# kit's own fails
+GDS_STRUCTURES = $(BUILD)/gds_structures
+gds-structures: top-gds
+	mkdir -p $(GDS_STRUCTURES)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_structures.py -rd gds=$(PARTITION_GDS_FILE) \
+	  -rd kit="$(KIT_GDS)" -rd out=$(GDS_STRUCTURES)/grd_partition.rst
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_structures.py -rd gds=$(TOP_ECO)/6_final.gds \
+	  -rd kit="$(KIT_GDS)" -rd blocks=$(PARTITION_GDS_FILE) -rd out=$(GDS_STRUCTURES)/grd_top.rst
+
+# the check must reject a standard cell that holds a second copy of its shapes
+gds-structures-case:
+	mkdir -p $(GDS_STRUCTURES)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r tests/cases/gds_doubled_cell.py -rd kit="$(KIT_GDS)" \
+	  -rd out=$(GDS_STRUCTURES)/doubled.gds
+	@if QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/gds_structures.py -rd gds=$(GDS_STRUCTURES)/doubled.gds \
+	     -rd kit="$(KIT_GDS)" -rd out=$(GDS_STRUCTURES)/doubled.rst >$(GDS_STRUCTURES)/doubled.log 2>&1; then \
+	  echo "FAIL: gds_structures accepted a doubled cell"; exit 1; \
+	elif ! grep -q "GDS-STRUCTURES FAIL" $(GDS_STRUCTURES)/doubled.log; then \
+	  echo "FAIL: gds_structures stopped without its verdict (see $(GDS_STRUCTURES)/doubled.log)"; exit 1; \
+	else \
+	  echo "rejected as expected:"; grep -m 3 "sg13g2_inv_1\|GDS-STRUCTURES" $(GDS_STRUCTURES)/doubled.log; \
+	fi
 
 # hand-off views
 # The top's views are written on the partition's hand-off views (after its ECO), one session a

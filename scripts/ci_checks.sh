@@ -33,6 +33,9 @@ run ir_sum_case bash -c '! python3 scripts/ir_sum.py tests/cases/ir_sum_over_lim
 # the strict antenna check rejects a generated layout and a truncated report
 run antenna_strict_case make antenna-strict-case
 
+# the GDS structure check rejects a cell with a second copy of its shapes
+run gds_structures_case make gds-structures-case
+
 # function at both levels
 run top_function signoff run signoff/grd_top.toml --only lock,design,bench,coverage,mutants --out "build/signoff/ci_top_function"
 run partition_function signoff run signoff/grd_partition.toml --only lock,design,bench --out "build/signoff/ci_partition_function"

@@ -71,61 +71,9 @@ foreach warning $warnings {
 puts "check_setup: $spare_warnings pins of spare cells listed and accepted"
 
 # spare cells
-# Every kind once in each group, combinational cells and their ties dont_touch, flops and clock
-# gates free of it, every input on a tie cell and every output open.
-if {[info exists ::env(SPARE_GROUPS)]} {
-  set spare_kinds {tie_logic inv nand2 nor2 buf tie_mux and_or mux2 tie_clock scan_flop clock_gate}
-  set spare_count [dict create]
-  foreach kind $spare_kinds {
-    dict set spare_count $kind 0
-  }
-  foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]]} {
-      continue
-    }
-    if {![regexp {^spare_(?:r\d+_c\d+|x\d+)_(.+)$} [$inst getName] -> kind] || ![dict exists $spare_count $kind]} {
-      problem "spare [$inst getName] is of no known kind"
-      continue
-    }
-    dict incr spare_count $kind
-    set frozen [expr {$kind ni {tie_clock scan_flop clock_gate}}]
-    if {[$inst isDoNotTouch] != $frozen} {
-      problem "spare [$inst getName] has dont_touch [$inst isDoNotTouch], expected $frozen"
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && [string match tie_* $kind]} {
-        if {$net eq "NULL" || [$net isDoNotTouch] != $frozen} {
-          problem "spare tie [$inst getName] drives no net with dont_touch $frozen"
-        }
-      } elseif {[$iterm isOutputSignal]} {
-        if {$net ne "NULL"} {
-          problem "spare [$inst getName] output [[$iterm getMTerm] getName] is connected to [$net getName]"
-        }
-      } else {
-        set driver {}
-        if {$net ne "NULL"} {
-          foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-              set driver [[$other getInst] getMaster]
-            }
-          }
-        }
-        if {$driver eq {} || [$driver getName] ne "sg13g2_tielo"} {
-          problem "spare [$inst getName] input [[$iterm getMTerm] getName] is not tied low"
-        }
-      }
-    }
-  }
-  dict for {kind count} $spare_count {
-    puts "spare $kind: $count"
-    if {$count != $::env(SPARE_GROUPS)} {
-      problem "$count spare cells of kind $kind, expected $::env(SPARE_GROUPS)"
-    }
-  }
+source [file join [file dirname [info script]] check_spares.tcl]
+foreach text $spare_problems {
+  problem $text
 }
 
 # legal placement and macros
