@@ -30,6 +30,15 @@ puts $out [format "utilization %.1f%% of the core, %.1f%% of the core outside ma
   [expr {100 * ($cell_area + $macro_area) / $core_area}] \
   [expr {100 * $cell_area / ($core_area - $macro_area)}]]
 
+# spare cells
+source [file join [file dirname [info script]] check_spares.tcl]
+foreach text $spare_problems {
+  puts "PLACED-CHECK: $text"
+}
+if {[llength $spare_problems]} {
+  exit 1
+}
+
 # slack by corner
 foreach corner $::env(CORNERS) {
   puts $out [format "%s setup: WNS %.3f ns, TNS %.3f ns; hold: WNS %.3f ns, TNS %.3f ns" $corner \
