@@ -1,5 +1,5 @@
 # Every kind once in each group, combinational cells and their ties dont_touch, flops and clock
-# gates free of it, every input on a tie cell and every output open.
+# gates free of it, supplies joined, every input on a tie cell and every output open.
 set block [ord::get_db_block]
 set spare_problems {}
 if {![info exists ::env(SPARE_GROUPS)]} {
@@ -25,6 +25,9 @@ if {![info exists ::env(SPARE_GROUPS)]} {
     }
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        if {[$iterm getNet] eq "NULL"} {
+          lappend spare_problems "spare [$inst getName] supply pin [[$iterm getMTerm] getName] is not connected"
+        }
         continue
       }
       set net [$iterm getNet]

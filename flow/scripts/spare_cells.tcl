@@ -205,11 +205,12 @@ foreach register [lsort -integer -index 1 [lsort -integer -index 0 $registers]] 
 }
 
 # cells and tie nets
-# dont_touch goes on last, since odb refuses to connect a pin of a dont_touch cell.
+# dont_touch goes on last, after the supplies are joined, since odb refuses to connect a pin of a
+# dont_touch cell.
+set frozen_objects {}
 foreach name [dict keys $groups] {
   lassign [dict get $groups $name] x y
   set row_x {0 0}
-  set frozen_objects {}
   foreach {kind master_name row frozen} $group_cells {
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master spare_${name}_$kind]
@@ -234,9 +235,10 @@ foreach name [dict keys $groups] {
       lappend frozen_objects $inst
     }
   }
-  foreach object $frozen_objects {
-    $object setDoNotTouch 1
-  }
+}
+global_connect
+foreach object $frozen_objects {
+  $object setDoNotTouch 1
 }
 
 # count by kind and region
