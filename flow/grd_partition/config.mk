@@ -52,10 +52,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PARTITION_SCRIPTS)/partition_global_place.tcl
-# spare cell groups on a 140 um grid, so that a register lies within 99 um of a grid point
+# spare cell groups, one in each cell of a 140 um grid clear of the keep-outs, so that a
+# register lies within 99 um of one
 export SPARE_PITCH = 140
-export SPARE_COVER = 95
-export SPARE_GROUPS = 33
+export SPARE_GROUPS = 56
 export POST_DETAIL_PLACE_TCL = $(PARTITION_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0.0

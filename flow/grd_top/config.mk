@@ -61,10 +61,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/spare_cells.tcl
-# spare cell groups on a 140 um grid, so that a register lies within 99 um of a grid point
+# spare cell groups, one in each cell of a 140 um grid clear of the keep-outs, so that a
+# register lies within 99 um of one
 export SPARE_PITCH = 140
-export SPARE_COVER = 95
-export SPARE_GROUPS = 131
+export SPARE_GROUPS = 130
 export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 export TNS_END_PERCENT = 100

@@ -14,7 +14,7 @@ if {![info exists ::env(SPARE_GROUPS)]} {
     if {![string match spare_* [$inst getName]]} {
       continue
     }
-    if {![regexp {^spare_(?:r\d+_c\d+|x\d+)_(.+)$} [$inst getName] -> kind] || ![dict exists $spare_count $kind]} {
+    if {![regexp {^spare_r\d+_c\d+_(.+)$} [$inst getName] -> kind] || ![dict exists $spare_count $kind]} {
       lappend spare_problems "spare [$inst getName] is of no known kind"
       continue
     }

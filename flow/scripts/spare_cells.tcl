@@ -1,13 +1,12 @@
 # spare cell groups for metal-only fixes
-# A group stands on each point of a square grid whose cell holds a register, and more groups are
-# added where a keep-out moved the grid point away, until every register has a group within
-# SPARE_COVER um of where global placement put it. Detailed placement then legalizes them.
+# One group stands in each cell of a square grid over the core, at the cell's centre or, where a
+# keep-out covers that, at the nearest free spot inside the cell. The grid follows the floorplan
+# alone, so the count does not change with placement. Detailed placement legalizes the groups.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
-set cover [expr {$::env(SPARE_COVER) * $dbu}]
 
 # one group, in two rows
 # Each tie cell drives the inputs of the cells after it, at most eight, the library's fanout limit.
@@ -128,80 +127,34 @@ set ::spare_core $core
 set ::spare_group_width $group_width
 set ::spare_group_height $group_height
 
-# registers as global placement left them
-set registers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-}
-if {![llength $registers]} {
-  utl::error FLW 990 "no register to place spare cells by"
-}
-
-# grid points that hold a register in their cell
-set used {}
-foreach register $registers {
-  lassign $register x y
-  set column [expr {($x - [$core xMin]) / $pitch}]
-  set row [expr {($y - [$core yMin]) / $pitch}]
-  dict set used [format "r%02d_c%02d" $row $column] \
-    [list [expr {[$core xMin] + $column * $pitch + $pitch / 2}] [expr {[$core yMin] + $row * $pitch + $pitch / 2}]]
-}
-set groups {}
-foreach name [lsort [dict keys $used]] {
-  lassign [dict get $used $name] x y
-  if {[::spare_site_free $x $y]} {
-    dict set groups $name [list $x $y]
-  }
-}
-
-# extra groups for registers that a keep-out left without one
-# A register inside a keep-out (an SRAM pin channel, above all) is served from outside it.
+# group sites
 set step [expr {10 * $dbu}]
-set extra 0
-set inside {}
-foreach register [lsort -integer -index 1 [lsort -integer -index 0 $registers]] {
-  lassign $register x y
-  if {![::spare_site_free $x $y 0 0]} {
-    lappend inside $register
-    continue
-  }
-  set covered 0
-  dict for {name place} $groups {
-    lassign $place gx gy
-    if {hypot($gx - $x, $gy - $y) <= $cover} {
-      set covered 1
-      break
-    }
-  }
-  if {$covered} {
-    continue
-  }
-  set found {}
-  for {set radius 0} {$radius * $step <= $cover && ![llength $found]} {incr radius} {
+set reach [expr {($pitch - $group_width) / 2 / $step}]
+set groups {}
+set moved 0
+for {set row 0} {[$core yMin] + $row * $pitch < [$core yMax]} {incr row} {
+  for {set column 0} {[$core xMin] + $column * $pitch < [$core xMax]} {incr column} {
+    set x [expr {[$core xMin] + $column * $pitch + $pitch / 2}]
+    set y [expr {[$core yMin] + $row * $pitch + $pitch / 2}]
     set best {}
-    for {set i -$radius} {$i <= $radius} {incr i} {
-      for {set j -$radius} {$j <= $radius} {incr j} {
-        if {max(abs($i), abs($j)) != $radius} {
-          continue
-        }
-        set cx [expr {round(($x + $i * $step) / double($step)) * $step}]
-        set cy [expr {round(($y + $j * $step) / double($step)) * $step}]
-        set distance [expr {hypot($cx - $x, $cy - $y)}]
-        if {$distance <= $cover && [::spare_site_free $cx $cy] && (![llength $best] || $distance < [lindex $best 0])} {
+    for {set i -$reach} {$i <= $reach} {incr i} {
+      for {set j -$reach} {$j <= $reach} {incr j} {
+        set cx [expr {$x + $i * $step}]
+        set cy [expr {$y + $j * $step}]
+        set distance [expr {hypot($i, $j)}]
+        if {(![llength $best] || $distance < [lindex $best 0]) && [::spare_site_free $cx $cy]} {
           set best [list $distance $cx $cy]
         }
       }
     }
-    set found $best
+    if {[llength $best]} {
+      dict set groups [format "r%02d_c%02d" $row $column] [lrange $best 1 2]
+      incr moved [expr {[lindex $best 0] > 0}]
+    }
   }
-  if {![llength $found]} {
-    utl::error FLW 991 "no free spot for spare cells within $::env(SPARE_COVER) um of the register at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
-  }
-  incr extra
-  dict set groups [format "x%03d" $extra] [lrange $found 1 2]
+}
+if {![dict size $groups]} {
+  utl::error FLW 990 "no free site for spare cells"
 }
 
 # cells and tie nets
@@ -244,7 +197,7 @@ foreach object $frozen_objects {
 # count by kind and region
 set spares {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(?:r\d+_c\d+|x\d+)_(.+)$} [$inst getName] -> kind]} {
+  if {[regexp {^spare_r\d+_c\d+_(.+)$} [$inst getName] -> kind]} {
     lappend spares [list $inst $kind]
   }
 }
@@ -259,7 +212,7 @@ foreach item $spares {
   set region [lindex {south middle north} [expr {min(2, int(($y - [$core yMin]) / $third_y))}]]-[lindex {west centre east} [expr {min(2, int(($x - [$core xMin]) / $third_x))}]]
   dict incr regions $region
 }
-utl::info FLW 992 "spare cells: [dict size $groups] groups ([expr {[dict size $groups] - $extra}] on the $::env(SPARE_PITCH) um grid, $extra added), [llength $spares] cells"
+utl::info FLW 992 "spare cells: [dict size $groups] groups on the $::env(SPARE_PITCH) um grid, $moved of them off their cell's centre, [llength $spares] cells"
 foreach kind [lsort [dict keys $kinds]] {
   utl::info FLW 993 "spare $kind: [dict get $kinds $kind]"
 }
@@ -268,6 +221,19 @@ foreach region [lsort [dict keys $regions]] {
 }
 
 # farthest register from its nearest group
+set registers {}
+set inside {}
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    set box [$inst getBBox]
+    set register [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[::spare_site_free {*}$register 0 0]} {
+      lappend registers $register
+    } else {
+      lappend inside $register
+    }
+  }
+}
 proc ::spare_farthest {registers groups} {
   set worst 0
   foreach register $registers {
@@ -284,6 +250,5 @@ proc ::spare_farthest {registers groups} {
   }
   return [expr {$worst / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
-set outside [lmap register $registers {expr {$register in $inside ? [continue] : $register}}]
 utl::info FLW 995 [format "farthest register from a spare group: %.1f um for %d registers outside keep-outs, %.1f um for %d inside" \
-  [::spare_farthest $outside $groups] [llength $outside] [::spare_farthest $inside $groups] [llength $inside]]
+  [::spare_farthest $registers $groups] [llength $registers] [::spare_farthest $inside $groups] [llength $inside]]
