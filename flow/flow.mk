@@ -13,7 +13,7 @@ STAGE = $(SCRIPTS)/stage.sh
 OPENROAD = openroad -no_init -exit -threads 4
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-finish \
-        partition-eco partition-views-cts partition-views partition-views-eco partition-picture partition-check-floorplan partition-check-floorplan-cases \
+        partition-eco partition-views-cts partition-views partition-views-eco partition-picture partition-spares-picture partition-check-floorplan partition-check-floorplan-cases \
         partition-check-placed partition-check-placed-cases partition-early
 
 # stages
@@ -113,6 +113,13 @@ partition-picture: partition-place
 	$(STAGE) $(PARTITION_STAMPS)/picture $(PARTITION_WORK)/grd_partition_placed.png \
 	  -- $(PARTITION_STAMPS)/place $(SCRIPTS)/layout_picture.py \
 	  -- $(SCRIPTS)/layout_picture.sh $(PARTITION_RESULTS)/3_place.odb $(PARTITION_WORK)/grd_partition_placed.png
+
+# spare cells marked on the placed layout
+partition-spares-picture: partition-place
+	$(STAGE) $(PARTITION_STAMPS)/spares_picture $(PARTITION_WORK)/grd_partition_spares.png \
+	  -- $(PARTITION_STAMPS)/place $(SCRIPTS)/layout_picture.py $(SCRIPTS)/layout_picture.sh \
+	  -- env HIGHLIGHT='^spare_' $(SCRIPTS)/layout_picture.sh $(PARTITION_RESULTS)/3_place.odb \
+	     $(PARTITION_WORK)/grd_partition_spares.png
 
 # checks
 partition-check-floorplan: partition-place

@@ -21,7 +21,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspa
            PARTITION_ABSTRACT=$(abspath $(TOP_PARTITION)) PARTITION_GDS=$(abspath $(PARTITION_GDS_FILE))
 TOP_STAGE = $(TOP_SCRIPTS)/stage.sh
 
-.PHONY: gds-structures gds-structures-case top-synth top-floorplan top-place top-place-layout top-picture top-routed-picture top-cts top-route top-finish top-eco top-gds top-views top-early
+.PHONY: gds-structures gds-structures-case top-synth top-floorplan top-place top-place-layout top-picture top-spares-picture top-routed-picture top-cts top-route top-finish top-eco top-gds top-views top-early
 
 # Slack of a stage's database with one corner loaded at a time, in TOP_WORK/reports.
 top_corner_reports = for corner in slow fast; do \
@@ -179,6 +179,13 @@ top-picture: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/picture $(TOP_WORK)/grd_top_placed.png \
 	  -- $(TOP_STAMPS)/place $(TOP_SCRIPTS)/layout_picture.py \
 	  -- $(TOP_SCRIPTS)/layout_picture.sh $(TOP_WORK)/placed.odb $(TOP_WORK)/grd_top_placed.png $(TOP_PARTITION)/grd_partition.lef
+
+# spare cells marked on the placed layout
+top-spares-picture: top-place
+	$(TOP_STAGE) $(TOP_STAMPS)/spares_picture $(TOP_WORK)/grd_top_spares.png \
+	  -- $(TOP_STAMPS)/place $(TOP_SCRIPTS)/layout_picture.py $(TOP_SCRIPTS)/layout_picture.sh \
+	  -- env HIGHLIGHT='^spare_' $(TOP_SCRIPTS)/layout_picture.sh $(TOP_WORK)/placed.odb $(TOP_WORK)/grd_top_spares.png \
+	     $(TOP_PARTITION)/grd_partition.lef
 
 # routed layout picture, after the ECO
 top-routed-picture: top-eco
