@@ -55,9 +55,11 @@ FINAL_TOP_NETLIST = $(BUILD)/grd_top/results/ihp-sg13g2/grd_top/eco/6_final.v
 FINAL_PARTITION_NETLIST = $(BUILD)/grd_partition/results/ihp-sg13g2/grd_partition/eco/6_final.v
 signoff: partition-views-eco top-views
 	@mkdir -p $(SIGNOFF_DIR); : >$(SIGNOFF_DIR)/summary.txt; status=0; \
-	step() { name=$$1; shift; echo "=== $$name"; \
+	step() { name=$$1; shift; echo "=== $$name, started $$(date -u +%FT%TZ)"; start=$$(date +%s); \
 	  if "$$@" >$(SIGNOFF_DIR)/$$name.log 2>&1; then result=pass; else result=FAIL; status=1; fi; \
-	  tail -n 3 $(SIGNOFF_DIR)/$$name.log; echo "$$result $$name" | tee -a $(SIGNOFF_DIR)/summary.txt; }; \
+	  tail -n 3 $(SIGNOFF_DIR)/$$name.log; \
+	  echo "$$result $$name, $$(($$(date +%s) - start)) s" | tee -a $(SIGNOFF_DIR)/summary.txt; }; \
+	echo "=== antenna_strict, started $$(date -u +%FT%TZ)"; antenna_start=$$(date +%s); \
 	$(MAKE) -j2 antenna-strict >$(SIGNOFF_DIR)/antenna_strict.log 2>&1 & antenna=$$!; \
 	step signoff_partition $(SIGNOFF) run signoff/grd_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/grd_partition; \
 	step signoff_top $(SIGNOFF) run signoff/grd_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/grd_top; \
@@ -72,7 +74,8 @@ signoff: partition-views-eco top-views
 	step handoff $(MAKE) handoff; \
 	step gds_structures $(MAKE) gds-structures; \
 	echo "=== antenna_strict"; if wait $$antenna; then result=pass; else result=FAIL; status=1; fi; \
-	tail -n 3 $(SIGNOFF_DIR)/antenna_strict.log; echo "$$result antenna_strict" | tee -a $(SIGNOFF_DIR)/summary.txt; \
+	tail -n 3 $(SIGNOFF_DIR)/antenna_strict.log; \
+	echo "$$result antenna_strict, $$(($$(date +%s) - antenna_start)) s" | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	echo; cat $(SIGNOFF_DIR)/summary.txt; exit $$status
 
 clean:

@@ -37,6 +37,8 @@ fi
 
 mkdir -p "$(dirname "$stamp")"
 rm -f "$stamp"
+start=$(date +%s)
+echo "stage $(basename "$stamp"): started $(date -u +%FT%TZ)"
 "$@"
 for output in "${outputs[@]}"; do
   if [ ! -f "$output" ]; then
@@ -45,3 +47,4 @@ for output in "${outputs[@]}"; do
   fi
 done
 echo "$digest" >"$stamp"
+echo "stage $(basename "$stamp"): done $(date -u +%FT%TZ), $(($(date +%s) - start)) s"
