@@ -22,29 +22,21 @@
     "sync": false
   },
   "bench": {
-    "top": "grd_top_tb",
+    "top": "grd_partition_tb",
     "files": [
-      "rtl/*.sv",
-      "tb/*.sv"
+      "tb/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv",
+      "tb/grd_partition_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "instance": "dut.u_partition0",
-    "seconds": 40,
+    "data": [],
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=stop_restart +seed=1",
-      "+test=reset_rst_n",
-      "+test=reset_sample",
-      "+test=reset_pixel",
-      "+test=reset_partition",
+      "+test=ready",
+      "+test=test_mode",
       "+test=collision",
-      "+test=backpressure",
-      "+test=pairing",
-      "+test=registers",
-      "+test=test_mode"
+      "+test=saturation",
+      "+test=drain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -870,8 +870,8 @@ module grd_partition_tb;
   end
 
   initial begin
-    #3_000_000.0;
-    fail("watchdog: run did not finish in 3 ms");
+    #1_000_000.0;
+    fail("watchdog: run did not finish in 1 ms");
     finish_bench();
   end
 
