@@ -437,3 +437,50 @@ cycle t + 4, and shows the pixel on ``drain_pixel`` with ``drain_pixel_valid``
 in cycle t + 8. A row on ``acc_*`` in cycle t is written to its banks by cycle
 t + 8. The partition ignores ``acc_*`` and ``drain_*`` until it has raised
 ``part_ready``.
+
+Partition reset and ready
+-------------------------
+
+The partition's ``rst_n`` pin is asserted asynchronously. In functional mode
+it is released through the partition's two-stage synchronizer, the partition
+then clears its banks in 1,024 cycles, and ``part_ready`` rises through its
+output register. In test mode ``scan_mode`` bypasses the synchronizer. Edges
+are those of the partition's ``core_clk`` (the gated clock in the top),
+counted from the first rising edge after ``rst_n`` rises, and ``rst_n`` must
+rise away from a rising edge, as it does in the top, where it comes from a
+register on the ungated core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - the edge that raises ``part_ready``
+   * - functional (``scan_mode`` low)
+     - the 1,027th rising edge after ``rst_n`` rises
+   * - test (``scan_mode`` high)
+     - the 1,025th rising edge after ``rst_n`` rises
+
+The functional count is one more than the specification's two synchronizer
+stages and 1,024 clearing cycles give, because ``part_ready`` is registered
+like every partition output. The difference of two edges between the modes is
+the synchronizer.
+
+Rows during a drain
+-------------------
+
+Rows and drain operations are independent at the partition pins, and a row may
+reach the partition between the drain operations of a field. The top sends
+none, because its drain starts 16 cycles after the last row and the next field
+starts only after the drain. Two rules hold whenever they mix:
+
+- A row and a drain operation on the same pixel must be at least 16 cycles
+  apart, in either order.
+- A row must not enable a bank two cycles before a drain operation on a pixel
+  of that bank. Both reach the bank's accumulator in the same cycle, and the
+  row is lost.
+
+A row in cycle t whose addition saturates a value sum makes ``part_saturated``
+high from cycle t + 8. The flag then holds through every drain operation until
+the one on pixel 0, and is low from cycle u + 2 for that operation in cycle u,
+so a sum that saturates between two drain operations stays flagged for the rest
+of the drain.

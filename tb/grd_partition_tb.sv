@@ -22,8 +22,10 @@ module grd_partition_tb;
   // A row on a bank this many cycles before a drain operation on that bank is lost.
   localparam int BANK_CONFLICT = 2;
 
-  // part_saturated follows a saturating row or a drain operation on pixel 0 within this many cycles
-  localparam int FLAG_SETTLE = 12;
+  // part_saturated is high this many cycles after a row whose addition saturates, and low this
+  // many cycles after a drain operation on pixel 0
+  localparam int SATURATED_LAG = 8;
+  localparam int CLEARED_LAG = 2;
 
   localparam logic [63:0] SUM_MAX = 64'hFFFF_FFFF;
 
@@ -164,7 +166,7 @@ module grd_partition_tb;
       recip_due[k] = 1'b0;
     end
     saturated_model = 1'b0;
-    flag_settle_until = cycle + FLAG_SETTLE;
+    flag_settle_until = cycle + CLEARED_LAG;
   endtask
 
   function automatic logic [15:0] normalize(input logic [31:0] value, input logic [17:0] recip,
@@ -330,7 +332,7 @@ module grd_partition_tb;
           saturations++;
           if (!saturated_model) begin
             saturated_model = 1'b1;
-            flag_settle_until = cycle + FLAG_SETTLE;
+            flag_settle_until = cycle + SATURATED_LAG;
           end
         end
         value_sum[pixel] = sum[31:0];
@@ -374,7 +376,7 @@ module grd_partition_tb;
     weight_sum[pixel] = '0;
     if (pixel == 0 && saturated_model) begin
       saturated_model = 1'b0;
-      flag_settle_until = cycle + FLAG_SETTLE;
+      flag_settle_until = cycle + CLEARED_LAG;
     end
   endtask
 
@@ -792,7 +794,7 @@ module grd_partition_tb;
         idle(6);
         next_cycle();
         row(4'h2, addresses, weights, 16'hFFFF);
-        idle(FLAG_SETTLE);
+        idle(SATURATED_LAG);
         if (!saturated_model) begin
           fail("stimulus: the row in the drain did not saturate");
         end
