@@ -446,9 +446,10 @@ it is released through the partition's two-stage synchronizer, the partition
 then clears its banks in 1,024 cycles, and ``part_ready`` rises through its
 output register. In test mode ``scan_mode`` bypasses the synchronizer. Edges
 are those of the partition's ``core_clk`` (the gated clock in the top),
-counted from the first rising edge after ``rst_n`` rises, and ``rst_n`` must
-rise away from a rising edge, as it does in the top, where it comes from a
-register on the ungated core clock.
+counted from the first rising edge after ``rst_n`` rises. ``rst_n`` must rise
+away from a rising edge. In the top it comes from a register on the ungated
+core clock in functional mode, and from the ``rst_n`` port, which the tester
+changes half a shift period after its clock edge, in test mode.
 
 .. list-table::
    :header-rows: 1
