@@ -310,7 +310,7 @@ module grd_partition_tb;
   endfunction
 
   // Drives a row in the current cycle and adds it to the model if the partition takes it.
-  task automatic row(input logic [3:0] enables, input logic [9:0] addresses [4], input logic [15:0] weights [4],
+  task automatic row(input logic [3:0] enables, input logic [3:0][9:0] addresses, input logic [3:0][15:0] weights,
                      input logic [15:0] sample);
     bit taken;
     taken = part_ready === 1'b1 && rst_n;
@@ -425,8 +425,8 @@ module grd_partition_tb;
   // before or after it, with the drain at pixel next_pixel and one operation a cycle at most.
   task automatic row_beside_drain(input int next_pixel, input bit full_scale = 1'b0);
     logic [3:0] enables;
-    logic [9:0] addresses [4];
-    logic [15:0] weights [4];
+    logic [3:0][9:0] addresses;
+    logic [3:0][15:0] weights;
     int word;
     enables = 4'(1 + random_below(15));
     for (int bank = 0; bank < 4; bank++) begin
@@ -466,8 +466,8 @@ module grd_partition_tb;
       next_cycle();
       if (random_below(100) < row_percent) begin
         logic [3:0] enables;
-        logic [9:0] addresses [4];
-        logic [15:0] weights [4];
+        logic [3:0][9:0] addresses;
+        logic [3:0][15:0] weights;
         logic [15:0] sample;
         enables = random_below(8) == 0 ? 4'hF : 4'(random_next());
         for (int bank = 0; bank < 4; bank++) begin
@@ -522,8 +522,8 @@ module grd_partition_tb;
         break;
       end
       if (noise) begin
-        logic [9:0] addresses [4];
-        logic [15:0] weights [4];
+        logic [3:0][9:0] addresses;
+        logic [3:0][15:0] weights;
         for (int bank = 0; bank < 4; bank++) begin
           addresses[bank] = 10'(random_next());
           weights[bank] = 16'(random_next()) | 16'h8000;
@@ -600,8 +600,8 @@ module grd_partition_tb;
     sample = specimen(x, y);
     for (int r = 0; r < 4; r++) begin
       logic [3:0] enables;
-      logic [9:0] addresses [4];
-      logic [15:0] weights [4];
+      logic [3:0][9:0] addresses;
+      logic [3:0][15:0] weights;
       int row_index;
       row_index = iy - 1 + r;
       for (int t = 0; t < 4; t++) begin
@@ -732,8 +732,8 @@ module grd_partition_tb;
   // The same word in consecutive rows at every distance up to 6, in every bank, then a dense
   // stream over a few words, so that the accumulators forward sums that are still in flight.
   task automatic test_collision();
-    logic [9:0] addresses [4];
-    logic [15:0] weights [4];
+    logic [3:0][9:0] addresses;
+    logic [3:0][15:0] weights;
     power_up();
     for (int distance = 1; distance <= 6; distance++) begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -759,8 +759,8 @@ module grd_partition_tb;
   // Value sums at full scale: the flag rises on a saturating row, holds through drain
   // operations on other pixels, and falls on the drain operation on pixel 0.
   task automatic test_saturation();
-    logic [9:0] addresses [4];
-    logic [15:0] weights [4];
+    logic [3:0][9:0] addresses;
+    logic [3:0][15:0] weights;
     power_up();
 
     // 4,096 rows at full scale leave each sum 131,071 short of saturation
