@@ -9,7 +9,6 @@ module grd_partition_tb;
   // interface description, partition ports
   localparam int RECIP_LAG = 4;
   localparam int PIXEL_LAG = 8;
-  localparam int ROW_LAG = 8;
 
   // Edges of core_clk from the rise of rst_n to part_ready, the edge that raises it included:
   // two synchronizer stages (none in test mode), 1,024 clearing cycles and the output register.
@@ -260,8 +259,12 @@ module grd_partition_tb;
       counting = 1'b0;
       ready_seen = 1'b1;
       if (checking) begin
-        $display("part_ready raised by edge %0d after rst_n rose (%s mode)", ready_edges,
-                 scan_mode ? "test" : "functional");
+        string mode;
+        mode = "functional";
+        if (scan_mode) begin
+          mode = "test";
+        end
+        $display("part_ready raised by edge %0d after rst_n rose (%s mode)", ready_edges, mode);
         if (ready_edges != expected_ready_edges) begin
           fail($sformatf("part_ready raised by edge %0d after rst_n rose, expected edge %0d", ready_edges,
                          expected_ready_edges));
@@ -322,6 +325,7 @@ module grd_partition_tb;
       if (enables[bank] && taken) begin
         int pixel;
         logic [63:0] sum;
+        logic [63:0] weight_total;
         pixel = 4 * int'(addresses[bank]) + bank;
         check_spacing(pixel, last_drain_cycle[pixel]);
         last_row_cycle[pixel] = cycle;
@@ -336,8 +340,8 @@ module grd_partition_tb;
           end
         end
         value_sum[pixel] = sum[31:0];
-        weight_sum[pixel] = 32'(64'(weight_sum[pixel]) + 64'(weights[bank]) > SUM_MAX ? SUM_MAX
-                                : 64'(weight_sum[pixel]) + 64'(weights[bank]));
+        weight_total = 64'(weight_sum[pixel]) + 64'(weights[bank]);
+        weight_sum[pixel] = weight_total > SUM_MAX ? 32'hFFFF_FFFF : weight_total[31:0];
       end
     end
     if (enables != 0) begin
