@@ -471,8 +471,9 @@ Rows during a drain
 
 Rows and drain operations are independent at the partition pins, and a row may
 reach the partition between the drain operations of a field. The top sends
-none, because its drain starts 16 cycles after the last row and the next field
-starts only after the drain. Two rules hold whenever they mix:
+none, because its drain starts 16 cycles after the last row of a field and the
+next field starts only once the drain has issued every pixel. Two rules hold
+whenever rows and drain operations mix:
 
 - A row and a drain operation on the same pixel must be at least 16 cycles
   apart, in either order.
