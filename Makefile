@@ -17,6 +17,7 @@ BUILD := build
 -include flow/handoff.mk
 -include flow/stop_restart.mk
 -include flow/antenna.mk
+-include flow/views.mk
 -include tests/proofs/proofs.mk
 
 .PHONY: ci lint bench mutants early signoff model clean placed-netlists

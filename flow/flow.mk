@@ -73,23 +73,27 @@ partition-eco: partition-gds
 # timing views and abstract
 # One session per corner: with several corners loaded, the fast view takes the slow clock-to-output.
 # The views from the clock tree let the top be placed before the partition is routed.
+# The abstract carries its pins' antenna figures from the layout.
 PARTITION_VIEWS = $(PARTITION_WORK)/views
 VIEW_FILES = $(foreach corner,fast typ slow,grd_partition_$(corner).lib) grd_partition.lef
 partition_views = $(foreach corner,fast typ slow,$(ORFS_PARTITION) run RUN_SCRIPT=$(abspath $(SCRIPTS)/partition_views.tcl) \
 	  RUN_LOG_NAME_STEM=views_$(1)_$(corner) CORNERS=$(corner) TIMING_VIEW=1 \
 	  VIEW_ODB=$(abspath $(2)) VIEW_SDC=$(CURDIR)/constraints/grd_partition.func.sdc \
-	  VIEW_DIR=$(abspath $(PARTITION_VIEWS)/$(1)) $(3) &&) true
+	  VIEW_DIR=$(abspath $(PARTITION_VIEWS)/$(1)) $(3) &&) \
+	openroad -no_init -exit -threads 1 -python $(SCRIPTS)/abstract_antenna.py $(2) $(PARTITION_VIEWS)/$(1)/grd_partition.lef
 
 partition-views-cts: partition-cts
 	mkdir -p $(PARTITION_VIEWS)/cts
 	$(STAGE) $(PARTITION_STAMPS)/views_cts $(addprefix $(PARTITION_VIEWS)/cts/,$(VIEW_FILES)) \
 	  -- $(PARTITION_STAMPS)/cts constraints/grd_partition.func.sdc $(SCRIPTS)/partition_views.tcl \
+	     $(SCRIPTS)/abstract_antenna.py \
 	  -- bash -c '$(call partition_views,cts,$(PARTITION_RESULTS)/4_cts.odb,)'
 
 partition-views: partition-gds
 	mkdir -p $(PARTITION_VIEWS)/final
 	$(STAGE) $(PARTITION_STAMPS)/views_final $(addprefix $(PARTITION_VIEWS)/final/,$(VIEW_FILES)) \
 	  -- $(PARTITION_STAMPS)/finish constraints/grd_partition.func.sdc $(SCRIPTS)/partition_views.tcl \
+	     $(SCRIPTS)/abstract_antenna.py \
 	  -- bash -c '$(call partition_views,final,$(PARTITION_RESULTS)/6_final.odb,VIEW_SPEF=$(abspath $(PARTITION_RESULTS)/6_final.spef))'
 
 # The views after the ECO are the partition's hand-off views, and sign-off reads them. The top is
@@ -99,6 +103,7 @@ partition-views-eco: partition-eco
 	mkdir -p $(PARTITION_VIEWS)/eco
 	$(STAGE) $(PARTITION_STAMPS)/views_eco $(addprefix $(PARTITION_VIEWS)/eco/,$(VIEW_FILES) $(HANDOFF_FILES)) \
 	  -- $(PARTITION_STAMPS)/eco $(PARTITION_SDC) $(SCRIPTS)/partition_views.tcl $(SCRIPTS)/write_netlist.tcl \
+	     $(SCRIPTS)/abstract_antenna.py \
 	  -- bash -c '$(call partition_views,eco,$(PARTITION_ECO)/6_final.odb,VIEW_SPEF=$(abspath $(PARTITION_ECO)/6_final.spef) FLOW_VARIANT=eco) && \
 	     NETLIST_ODB=$(PARTITION_ECO)/6_final.odb NETLIST_OUT=$(PARTITION_VIEWS)/eco/grd_partition.v \
 	       openroad -no_init -exit -threads 1 $(SCRIPTS)/write_netlist.tcl && \

@@ -119,7 +119,8 @@ top-gds: top-eco partition-eco
 # hand-off views
 # The top's views are written on the partition's hand-off views (after its ECO), one session a
 # corner, with the routed layout's extracted parasitics; with the GDS, the SPEF and the SDC of both
-# modes they make the top's hand-off set.
+# modes they make the top's hand-off set. The abstract carries its pins' antenna figures from the
+# layout.
 TOP_HANDOFF = $(TOP_WORK)/views
 TOP_ECO_PARTITION = build/grd_partition/views/eco
 TOP_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist
@@ -134,12 +135,16 @@ top-views: top-gds partition-views-eco
 	mkdir -p $(TOP_HANDOFF)
 	$(TOP_STAGE) $(TOP_STAMPS)/views $(addprefix $(TOP_HANDOFF)/,$(TOP_VIEW_FILES)) \
 	  -- $(TOP_STAMPS)/gds $(TOP_SDC) $(TOP_SCRIPTS)/top_views.tcl $(addprefix $(TOP_ECO_PARTITION)/,$(VIEW_FILES)) \
+	     $(TOP_SCRIPTS)/abstract_antenna.py \
 	  -- bash -c 'for corner in fast typ slow; do \
 	       $(ORFS_TOP_VIEWS) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	         CORNERS=$$corner VIEW_ODB=$(abspath $(TOP_ECO)/6_final.odb) VIEW_SPEF=$(abspath $(TOP_ECO)/6_final.spef) \
 	         VIEW_SDC=$(CURDIR)/constraints/grd_top.func.sdc VIEW_DIR=$(abspath $(TOP_HANDOFF)) \
 	         $$([ $$corner = slow ] && echo VIEW_LEF=1) || exit 1; \
-	     done && cp $(TOP_ECO)/6_final.gds $(TOP_HANDOFF)/grd_top.gds && \
+	     done && \
+	     openroad -no_init -exit -threads 1 -python $(TOP_SCRIPTS)/abstract_antenna.py $(TOP_ECO)/6_final.odb \
+	       $(TOP_HANDOFF)/grd_top.lef && \
+	     cp $(TOP_ECO)/6_final.gds $(TOP_HANDOFF)/grd_top.gds && \
 	     cp $(TOP_ECO)/6_final.spef $(TOP_HANDOFF)/grd_top.spef && cp $(TOP_SDC) $(TOP_HANDOFF)/'
 
 # placed layout picture

@@ -1,0 +1,2 @@
+# abstract_antenna rejects: ANTENNAGATEAREA 0 in the abstract
+/^ *ANTENNA/d
