@@ -72,7 +72,8 @@ partition-eco: partition-gds
 
 # timing views and abstract
 # One session per corner: with several corners loaded, the fast view takes the slow clock-to-output.
-# The views from the clock tree let the top be placed before the partition is routed.
+# The views of a routed layout read the sign-off command's extraction of that layout at their own
+# corner. The views from the clock tree let the top be placed before the partition is routed.
 # The abstract carries its pins' antenna figures from the layout.
 PARTITION_VIEWS = $(PARTITION_WORK)/views
 VIEW_FILES = $(foreach corner,fast typ slow,grd_partition_$(corner).lib) grd_partition.lef
@@ -81,6 +82,9 @@ partition_views = $(foreach corner,fast typ slow,$(ORFS_PARTITION) run RUN_SCRIP
 	  VIEW_ODB=$(abspath $(2)) VIEW_SDC=$(CURDIR)/constraints/grd_partition.func.sdc \
 	  VIEW_DIR=$(abspath $(PARTITION_VIEWS)/$(1)) $(3) &&) \
 	openroad -no_init -exit -threads 1 -python $(SCRIPTS)/abstract_antenna.py $(2) $(PARTITION_VIEWS)/$(1)/grd_partition.lef
+PARTITION_VIEW_PARASITICS = $(PARTITION_WORK)/views_parasitics
+partition_parasitics = $(SIGNOFF) run signoff/grd_partition.toml -D partition_variant=$(1) --only parasitics \
+	  --out $(PARTITION_VIEW_PARASITICS)/$(1)
 
 partition-views-cts: partition-cts
 	mkdir -p $(PARTITION_VIEWS)/cts
@@ -93,8 +97,9 @@ partition-views: partition-gds
 	mkdir -p $(PARTITION_VIEWS)/final
 	$(STAGE) $(PARTITION_STAMPS)/views_final $(addprefix $(PARTITION_VIEWS)/final/,$(VIEW_FILES)) \
 	  -- $(PARTITION_STAMPS)/finish constraints/grd_partition.func.sdc $(SCRIPTS)/partition_views.tcl \
-	     $(SCRIPTS)/abstract_antenna.py \
-	  -- bash -c '$(call partition_views,final,$(PARTITION_RESULTS)/6_final.odb,VIEW_SPEF=$(abspath $(PARTITION_RESULTS)/6_final.spef))'
+	     $(SCRIPTS)/abstract_antenna.py signoff/grd_partition.toml \
+	  -- bash -c '$(call partition_parasitics,base) && \
+	     $(call partition_views,final,$(PARTITION_RESULTS)/6_final.odb,VIEW_SPEF_DIR=$(abspath $(PARTITION_VIEW_PARASITICS))/base/parasitics)'
 
 # The views after the ECO are the partition's hand-off views, and sign-off reads them. The top is
 # built on the views before it (final): the ECO moved no figure of the views by more than 3 ps,
@@ -103,8 +108,9 @@ partition-views-eco: partition-eco
 	mkdir -p $(PARTITION_VIEWS)/eco
 	$(STAGE) $(PARTITION_STAMPS)/views_eco $(addprefix $(PARTITION_VIEWS)/eco/,$(VIEW_FILES) $(HANDOFF_FILES)) \
 	  -- $(PARTITION_STAMPS)/eco $(PARTITION_SDC) $(SCRIPTS)/partition_views.tcl $(SCRIPTS)/write_netlist.tcl \
-	     $(SCRIPTS)/abstract_antenna.py \
-	  -- bash -c '$(call partition_views,eco,$(PARTITION_ECO)/6_final.odb,VIEW_SPEF=$(abspath $(PARTITION_ECO)/6_final.spef) FLOW_VARIANT=eco) && \
+	     $(SCRIPTS)/abstract_antenna.py signoff/grd_partition.toml \
+	  -- bash -c '$(call partition_parasitics,eco) && \
+	     $(call partition_views,eco,$(PARTITION_ECO)/6_final.odb,VIEW_SPEF_DIR=$(abspath $(PARTITION_VIEW_PARASITICS))/eco/parasitics FLOW_VARIANT=eco) && \
 	     NETLIST_ODB=$(PARTITION_ECO)/6_final.odb NETLIST_OUT=$(PARTITION_VIEWS)/eco/grd_partition.v \
 	       openroad -no_init -exit -threads 1 $(SCRIPTS)/write_netlist.tcl && \
 	     for kind in gds spef; do cp $(PARTITION_ECO)/6_final.$$kind $(PARTITION_VIEWS)/eco/grd_partition.$$kind || exit 1; done && \

@@ -118,9 +118,9 @@ top-gds: top-eco partition-eco
 
 # hand-off views
 # The top's views are written on the partition's hand-off views (after its ECO), one session a
-# corner, with the routed layout's extracted parasitics; with the GDS, the SPEF and the SDC of both
-# modes they make the top's hand-off set. The abstract carries its pins' antenna figures from the
-# layout.
+# corner, each with the sign-off command's extraction of the routed layout at that corner; with
+# the GDS, the SPEF and the SDC of both modes they make the top's hand-off set. The abstract
+# carries its pins' antenna figures from the layout.
 TOP_HANDOFF = $(TOP_WORK)/views
 TOP_ECO_PARTITION = build/grd_partition/views/eco
 TOP_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist
@@ -136,9 +136,12 @@ top-views: top-gds partition-views-eco
 	$(TOP_STAGE) $(TOP_STAMPS)/views $(addprefix $(TOP_HANDOFF)/,$(TOP_VIEW_FILES)) \
 	  -- $(TOP_STAMPS)/gds $(TOP_SDC) $(TOP_SCRIPTS)/top_views.tcl $(addprefix $(TOP_ECO_PARTITION)/,$(VIEW_FILES)) \
 	     $(TOP_SCRIPTS)/abstract_antenna.py \
-	  -- bash -c 'for corner in fast typ slow; do \
+	  -- bash -c '$(SIGNOFF) run signoff/grd_top.toml -D top_work=$(TOP_WORK) --only parasitics \
+	       --out $(TOP_WORK)/views_parasitics && \
+	     for corner in fast typ slow; do \
 	       $(ORFS_TOP_VIEWS) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
-	         CORNERS=$$corner VIEW_ODB=$(abspath $(TOP_ECO)/6_final.odb) VIEW_SPEF=$(abspath $(TOP_ECO)/6_final.spef) \
+	         CORNERS=$$corner VIEW_ODB=$(abspath $(TOP_ECO)/6_final.odb) \
+	         VIEW_SPEF_DIR=$(abspath $(TOP_WORK))/views_parasitics/parasitics \
 	         VIEW_SDC=$(CURDIR)/constraints/grd_top.func.sdc VIEW_DIR=$(abspath $(TOP_HANDOFF)) \
 	         $$([ $$corner = slow ] && echo VIEW_LEF=1) || exit 1; \
 	     done && \

@@ -32,6 +32,9 @@ KIT_CORNERS = {
     "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", f"{SRAM}_fast_1p32V_m55C.lib"),
 }
 
+# wire capacitance of each corner's extraction against nominal, as sign-off scales it
+WIRE_SCALE = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
+
 # what the flow writes for each level
 LEVELS = {
     "grd_partition": {
@@ -378,6 +381,27 @@ def liberty_reads(level):
     return reads
 
 
+def spef_reads(level):
+    reads = {}
+    for corner in CORNERS:
+        log = ROOT / LEVELS[level]["logs"].format(corner=corner)
+        files = re.findall(r"^read_spef (\S+)$", log.read_text(), re.M)
+        if len(files) != 1:
+            raise HandoffError(f"{len(files)} read_spef lines in {log}, one expected")
+        # a build folder that was copied or moved keeps the log's old paths
+        path = Path(files[0])
+        if not path.is_file() and "/build/" in files[0]:
+            path = ROOT / "build" / files[0].split("/build/", 1)[1]
+        if not path.is_file():
+            raise HandoffError(f"the {corner} view's parasitics {files[0]} are gone")
+        with open(path, errors="replace") as handle:
+            unit = re.search(r"^\*C_UNIT\s+(\S+)\s+PF\s*$", handle.read(20000), re.M)
+        if not unit:
+            raise HandoffError(f"no *C_UNIT in pF in {path}")
+        reads[corner] = (path, float(unit.group(1)))
+    return reads
+
+
 def liberty_revision(path):
     text = Path(path).read_text(errors="replace")[:4000]
     match = re.search(r'revision\s*:\s*"?\$?(?:Revision:)?\s*([^";$]+)', text)
@@ -567,10 +591,16 @@ def build(args):
     lef_kind = "an abstract (pins and obstructions)" if "OBS" in sram_lef else "pins only"
     for level in LEVELS:
         reads = liberty_reads(level)
+        spefs = spef_reads(level)
         for corner in CORNERS:
             names = [Path(path).name for path in reads[corner]]
             sram = [name for name in names if name.startswith(SRAM)]
-            status = "**estimate**: SPEF at nominal RC" if corner != "typ" else "final"
+            spef, scale = spefs[corner]
+            status = "final"
+            if abs(scale - WIRE_SCALE[corner]) > 1e-6:
+                status = f"**estimate**: wire capacitance {scale:g} times nominal"
+                failed.append(f"{level} {corner} view: {spef} scales wire capacitance by {scale:g}, "
+                              f"sign-off by {WIRE_SCALE[corner]:g}")
             if not sram or corner not in sram[0]:
                 status = "**estimate**: SRAM model of another corner"
                 failed.append(f"{level} {corner} view: SRAM Liberty {sram or 'none'}")
@@ -579,12 +609,15 @@ def build(args):
                     failed.append(f"{level} {corner} view: {macro} Liberty of another corner: {names}")
             revision = liberty_revision(reads[corner][0])
             facts["models"].append([f"``{level}_{corner}.lib``",
-                                    f"{', '.join(names)} (standard cells revision {revision})", status])
+                                    f"{', '.join(names)} (standard cells revision {revision}); "
+                                    f"parasitics ``{spef.parent.parent.name}/{spef.parent.name}/{spef.name}``, "
+                                    f"wire capacitance {scale:g} times nominal", status])
         gds = sram_in_gds(out / level / f"{level}.gds")
         facts["models"].append([f"``{level}.gds``", f"``{SRAM}`` as {gds}",
                                 "final" if "twice" not in gds else "final; duplicate shapes"])
-        facts["models"].append([f"``{level}.lef``", f"abstract of the layout; the kit's SRAM LEF is {lef_kind}",
-                                "final"])
+        gated = len(re.findall(r"^\s*ANTENNAGATEAREA ", (out / level / f"{level}.lef").read_text(), re.M))
+        facts["models"].append([f"``{level}.lef``", f"abstract of the layout, with the antenna gate area of {gated} "
+                                f"pins; the kit's SRAM LEF is {lef_kind}", "final"])
         netlist = (out / level / f"{level}.v").read_text()
         diodes = len(re.findall(r"^\s*sg13g2_antennanp\s", netlist, re.M))
         fill = len(re.findall(r"^\s*sg13g2_fill_\d+\s", netlist, re.M))
@@ -594,9 +627,6 @@ def build(args):
                                 "final" if not absent else "final; the SPEF names cells that the netlist lacks"])
     facts["models"].append([f"``{SRAM}``", f"the kit's Liberty at {len(corners)} corners: {', '.join(corners)}",
                             "no view rests on a typical-only SRAM model"])
-    facts["models"].append(["``*_slow.lib``, ``*_fast.lib``",
-                            "written with the one nominal SPEF; sign-off scales wire capacitance by 1.12 (slow) "
-                            "and 0.88 (fast)", "**estimate**"])
     facts["models"].append(["``*_fast.lib``", "standard cells at 1.32 V, -40 C with the SRAM at 1.32 V, -55 C, "
                             "the kit's nearest", "**estimate**"])
     manifest(out, facts)

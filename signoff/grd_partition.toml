@@ -2,10 +2,14 @@ include = "signoff/grd_partition.limits.toml"
 design = "designs/grd_partition.json"
 patience = 2
 
+# the flow variant of the final layout; the views of the layout before the ECO read base
+[vars]
+partition_variant = "eco"
+
 [files]
 synth = "build/grd_partition/results/ihp-sg13g2/grd_partition/base/1_2_yosys.v"
-odb = "build/grd_partition/results/ihp-sg13g2/grd_partition/eco/6_final.odb"
-gds = "build/grd_partition/results/ihp-sg13g2/grd_partition/eco/6_final.gds"
+odb = "build/grd_partition/results/ihp-sg13g2/grd_partition/$partition_variant/6_final.odb"
+gds = "build/grd_partition/results/ihp-sg13g2/grd_partition/$partition_variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -5,8 +5,14 @@ read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics of the stage
-if {[info exists ::env(VIEW_SPEF)]} {
-  read_spef $::env(VIEW_SPEF)
+# A routed stage reads the sign-off command's extraction at the view's own corner.
+set corner $::env(CORNERS)
+if {[info exists ::env(VIEW_SPEF_DIR)]} {
+  set spef [glob -nocomplain $::env(VIEW_SPEF_DIR)/${corner}_*.spef]
+  if {[llength $spef] != 1} {
+    utl::error FLW 994 "no single $corner parasitics file in $::env(VIEW_SPEF_DIR)"
+  }
+  log_cmd read_spef [lindex $spef 0]
 } else {
   estimate_parasitics -placement
 }
@@ -14,7 +20,5 @@ set_propagated_clock [all_clocks]
 
 # The model carries the partition's own insertion delay, and the top adds its tree to the pin.
 set_clock_latency -source 0 [all_clocks]
-foreach corner $::env(CORNERS) {
-  write_timing_model -scene $corner $::env(VIEW_DIR)/grd_partition_$corner.lib
-}
+write_timing_model -scene $corner $::env(VIEW_DIR)/grd_partition_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/grd_partition.lef
