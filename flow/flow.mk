@@ -77,8 +77,13 @@ partition-eco: partition-gds
 # The abstract carries its pins' antenna figures from the layout.
 PARTITION_VIEWS = $(PARTITION_WORK)/views
 VIEW_FILES = $(foreach corner,fast typ slow,grd_partition_$(corner).lib) grd_partition.lef
+# transition at the clock pin in ns, early and late: the top's partition clock buffers (sg13g2_buf_8)
+# at its clock tree stage, alike at all four partitions
+VIEW_CLOCK_SLEW_fast = 0.056 0.063
+VIEW_CLOCK_SLEW_typ = 0.079 0.095
+VIEW_CLOCK_SLEW_slow = 0.126 0.143
 partition_views = $(foreach corner,fast typ slow,$(ORFS_PARTITION) run RUN_SCRIPT=$(abspath $(SCRIPTS)/partition_views.tcl) \
-	  RUN_LOG_NAME_STEM=views_$(1)_$(corner) CORNERS=$(corner) TIMING_VIEW=1 \
+	  RUN_LOG_NAME_STEM=views_$(1)_$(corner) CORNERS=$(corner) TIMING_VIEW=1 VIEW_CLOCK_SLEW="$(VIEW_CLOCK_SLEW_$(corner))" \
 	  VIEW_ODB=$(abspath $(2)) VIEW_SDC=$(CURDIR)/constraints/grd_partition.func.sdc \
 	  VIEW_DIR=$(abspath $(PARTITION_VIEWS)/$(1)) $(3) &&) \
 	openroad -no_init -exit -threads 1 -python $(SCRIPTS)/abstract_antenna.py $(2) $(PARTITION_VIEWS)/$(1)/grd_partition.lef
