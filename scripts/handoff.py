@@ -601,6 +601,10 @@ def build(args):
                 status = f"**estimate**: wire capacitance {scale:g} times nominal"
                 failed.append(f"{level} {corner} view: {spef} scales wire capacitance by {scale:g}, "
                               f"sign-off by {WIRE_SCALE[corner]:g}")
+            temperatures = [re.search(r"_(m?\d+)C\.lib$", name) for name in (names[0], sram[0] if sram else "")]
+            if all(temperatures) and temperatures[0].group(1) != temperatures[1].group(1):
+                cells, memory = (match.group(1).replace("m", "-") for match in temperatures)
+                status = f"**estimate**: the SRAM at {memory} C, the kit's nearest to the cells' {cells} C"
             if not sram or corner not in sram[0]:
                 status = "**estimate**: SRAM model of another corner"
                 failed.append(f"{level} {corner} view: SRAM Liberty {sram or 'none'}")
@@ -627,8 +631,6 @@ def build(args):
                                 "final" if not absent else "final; the SPEF names cells that the netlist lacks"])
     facts["models"].append([f"``{SRAM}``", f"the kit's Liberty at {len(corners)} corners: {', '.join(corners)}",
                             "no view rests on a typical-only SRAM model"])
-    facts["models"].append(["``*_fast.lib``", "standard cells at 1.32 V, -40 C with the SRAM at 1.32 V, -55 C, "
-                            "the kit's nearest", "**estimate**"])
     manifest(out, facts)
     print(f"handoff: wrote {out / 'MANIFEST.rst'}")
     for line in failed:
