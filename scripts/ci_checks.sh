@@ -38,7 +38,7 @@ run gds_structures_case make gds-structures-case
 
 # function at both levels
 run top_function signoff run signoff/grd_top.toml --only lock,design,bench,coverage,mutants --out "build/signoff/ci_top_function"
-run partition_function signoff run signoff/grd_partition.toml --only lock,design,bench --out "build/signoff/ci_partition_function"
+run partition_function signoff run signoff/grd_partition.toml --only lock,design,bench,coverage,mutants --out "build/signoff/ci_partition_function"
 run mutant_proofs make proofs
 
 # partition through global placement, with its own checks
