@@ -174,9 +174,24 @@ if {![string is double -strict $planned] || abs($utilization - $planned) > [dict
 }
 
 # scan chain from scan_in to scan_out, through buffers only
+# Spare flops, whose clock is tied low, belong to no chain.
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} {
+    set clock [[$inst findITerm CLK] getNet]
+    set tied 0
+    if {$clock ne "NULL"} {
+      foreach pin [$clock getITerms] {
+        if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] eq "sg13g2_tielo"} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied && [string match spare_* [$inst getName]]} {
+      incr spare_flops
+      continue
+    }
     incr flops
   } elseif {[regexp {_df\w*_\d+$} [[$inst getMaster] getName]]} {
     problem "[$inst getName] ([[$inst getMaster] getName]) is not a scan flop"
@@ -222,6 +237,7 @@ if {!$reached || $length != $flops} {
   problem "the scan chain from scan_in reaches $length of $flops scan flops[expr {$reached ? {} : { and does not reach scan_out}}]"
 }
 
+puts "spare flops outside the chain: $spare_flops"
 puts [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), scan chain %d flops" \
   $utilization $cell_area $macro_area $core_area $length]
 if {[llength $problems]} {
