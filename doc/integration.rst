@@ -34,11 +34,12 @@ read, and the models behind each view.
        partitions merged in
    * - abstract
      - ``LEVEL.lef``
-     - the same layout, with every layer it uses obstructed
+     - the same layout, with every layer it uses obstructed and the antenna
+       figures of each signal pin
    * - timing
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - one session a corner, with that corner's Liberty alone, the extracted
-       parasitics and ideal drivers at the inputs
+     - one session a corner, with that corner's Liberty alone and the
+       sign-off command's extraction at that corner, see Timing views
    * - netlist
      - ``LEVEL.v``
      - the final netlist, scan chains included
@@ -358,6 +359,254 @@ and ``ctrl_phase`` from that of ``core_clk``. The timing views give
 ``ctrl_phase`` 4.12 ns (slow), 2.63 ns (typical) and 1.80 ns (fast) from the
 ``core_clk`` port at 10 fF, rising (top-11).
 
+Timing views
+============
+
+Each level's Liberty views are written from its final layout, one session a
+corner with that corner's Liberty alone and the sign-off command's extraction
+of the layout at that corner, whose wire capacitance is 1.12 times nominal at
+the slow corner and 0.88 times at the fast corner. The arcs are scalar in the
+transition at their input pin, and every input is timed with an ideal driver.
+The partition's clock pin instead takes the transition that the top's
+partition clock buffers (``sg13g2_buf_8``) give it, early and late.
+
+.. list-table:: Transition at the partition clock pin (ns)
+   :header-rows: 1
+
+   * - corner
+     - early
+     - late
+   * - slow
+     - 0.126
+     - 0.143
+   * - typical
+     - 0.079
+     - 0.095
+   * - fast
+     - 0.056
+     - 0.063
+
+The transitions were read at the four partitions' clock pins on the top's
+clock tree stage, with parasitics estimated from placement, and are alike at
+all four. On the top's final layout with the sign-off command's extraction the
+early and late transitions are 0.138 and 0.156 ns at the slow corner and 0.055
+and 0.061 ns at the fast corner, so the slow view takes the clock about 13 ps
+faster than the top gives it.
+
+``make view-timing`` compares a few arcs of each level's views with flat
+timing of the final netlists at each corner, on the netlists and extraction
+that sign-off wrote for the views. A partition pin is timed in the top twice,
+once on the partition's view and once with its netlist and extraction, and the
+difference in slack is added to the view's arc, so that the flat figure is the
+arc that would give the flat slack. A partition output is also timed from the
+driver of the partition's clock pin to its first load in the top. There the
+view's figure is its arc at the load and clock transition that the top gives
+it. A top port is timed flat with an ideal driver, no source latency, no
+uncertainty and a budget of 0 against its clock, as its view was written.
+
+The figures come from the final layouts built from commit 164cdae, the top
+built on the partition's views of that commit, with views written by this
+flow's view stages. They are not a recorded run.
+
+.. list-table:: Timing views against flat timing (ns; difference, flat less view, in ps)
+   :header-rows: 1
+
+   * - arc
+     - slow, view / flat
+     - difference
+     - typical, view / flat
+     - difference
+     - fast, view / flat
+     - difference
+   * - ``grd_partition`` ``acc_addr[0]``, setup
+     - -1.133 / -0.770
+     - +363
+     - -0.755 / -0.549
+     - +206
+     - -0.558 / -0.436
+     - +122
+   * - ``grd_partition`` ``acc_addr[0]``, hold
+     - 1.248 / 1.103
+     - -145
+     - 0.822 / 0.754
+     - -68
+     - 0.596 / 0.568
+     - -28
+   * - ``grd_partition`` ``acc_addr[31]``, setup
+     - -1.167 / -0.830
+     - +337
+     - -0.777 / -0.584
+     - +193
+     - -0.573 / -0.457
+     - +116
+   * - ``grd_partition`` ``acc_addr[31]``, hold
+     - 1.283 / 1.152
+     - -131
+     - 0.844 / 0.783
+     - -61
+     - 0.612 / 0.586
+     - -26
+   * - ``grd_partition`` ``acc_sample[1]``, setup
+     - -1.151 / -0.939
+     - +212
+     - -0.766 / -0.642
+     - +124
+     - -0.565 / -0.482
+     - +83
+   * - ``grd_partition`` ``acc_sample[1]``, hold
+     - 1.267 / 1.232
+     - -35
+     - 0.833 / 0.819
+     - -14
+     - 0.603 / 0.604
+     - +1
+   * - ``grd_partition`` register to ``drain_pixel_valid``, setup
+     - 2.739 / 2.707
+     - -32
+     - 1.728 / 1.708
+     - -20
+     - 1.170 / 1.158
+     - -12
+   * - ``grd_partition`` register to ``drain_pixel_valid``, hold
+     - 2.416 / 2.388
+     - -28
+     - 1.520 / 1.502
+     - -18
+     - 1.038 / 1.027
+     - -11
+   * - ``grd_partition`` ``core_clk`` to ``drain_pixel_valid``, latest
+     - 2.739 / 2.746
+     - +7
+     - 1.728 / 1.737
+     - +9
+     - 1.170 / 1.176
+     - +6
+   * - ``grd_partition`` ``core_clk`` to ``drain_pixel_valid``, earliest
+     - 2.416 / 2.423
+     - +7
+     - 1.520 / 1.528
+     - +8
+     - 1.038 / 1.044
+     - +6
+   * - ``grd_top`` ``pix_ready``, setup
+     - 2.403 / 2.572
+     - +169
+     - 1.453 / 1.558
+     - +105
+     - 0.895 / 0.962
+     - +67
+   * - ``grd_top`` ``pix_ready``, hold
+     - 0.073 / 0.127
+     - +54
+     - 0.060 / 0.094
+     - +34
+     - 0.060 / 0.083
+     - +23
+   * - ``grd_top`` ``sample_valid``, setup
+     - 0.659 / 0.865
+     - +206
+     - 0.286 / 0.415
+     - +129
+     - 0.077 / 0.162
+     - +85
+   * - ``grd_top`` ``sample_valid``, hold
+     - -0.324 / -0.129
+     - +195
+     - -0.064 / 0.057
+     - +121
+     - 0.034 / 0.116
+     - +82
+   * - ``grd_top`` ``pixel_clk`` to ``pix_valid``, latest
+     - 1.220 / 1.308
+     - +88
+     - 0.767 / 0.820
+     - +53
+     - 0.516 / 0.550
+     - +34
+   * - ``grd_top`` ``pixel_clk`` to ``pix_valid``, earliest
+     - 1.212 / 1.173
+     - -39
+     - 0.762 / 0.736
+     - -26
+     - 0.513 / 0.495
+     - -18
+   * - ``grd_top`` ``core_clk`` to ``scan_out[0]``, latest
+     - 4.165 / 4.660
+     - +495
+     - 2.672 / 3.003
+     - +331
+     - 1.836 / 2.070
+     - +234
+   * - ``grd_top`` ``core_clk`` to ``scan_out[0]``, earliest
+     - 4.123 / 4.157
+     - +34
+     - 2.647 / 2.680
+     - +33
+     - 1.820 / 1.850
+     - +30
+
+The partition's input arcs are pessimistic for hold and optimistic for setup
+against flat timing, by 26 to 145 ps of hold and 116 to 363 ps of setup on
+``acc_addr`` from the fast to the slow corner, and less on ``acc_sample[1]``. The
+views take an ideal edge at each data input, while the top's drivers reach
+these pins with slow transitions through long wires, which delay the data
+inside the partition. The partition's outputs agree within 31 ps. The top's
+own arcs are optimistic on both sides by 19 to 206 ps, growing with the
+corner's delays. ``write_timing_model`` leaves the constraints' 5% derates out
+of the arcs, and a user must apply them to the macro. The latest ``scan_out[0]``
+is 495 ps later flat at the slow corner. Its path runs from the last flop of
+partition 0's chain through a repeater and a long wire inside the partition to
+the top's output buffer. The part of the difference that the partition's view
+adds was not separated from the missing derates.
+
+The top's sign-off reads the worst hold at the partitions' pins on
+``u_partition3/acc_addr[31]`` (slow: ``u_partition1/acc_sample[1]``). On the
+same top layout the partition's views of commit 164cdae and the present views
+give these figures, with flat timing of the same pins beside them
+(``make view-pins``, ``make view-timing``).
+
+.. list-table:: Worst hold at the partitions' input pins (ns)
+   :header-rows: 1
+
+   * - corner
+     - pin
+     - earlier views
+     - present views
+     - flat
+   * - slow
+     - ``u_partition1/acc_sample[1]``
+     - 0.548
+     - 0.464
+     - 0.500
+   * - typical
+     - ``u_partition3/acc_addr[31]``
+     - 0.257
+     - 0.227
+     - 0.288
+   * - fast
+     - ``u_partition3/acc_addr[31]``
+     - 0.092
+     - 0.093
+     - 0.119
+
+The present views raise the partition's 163 input hold arcs by 25 to 82 ps
+(mean 71) at the slow corner, 30 ps at the typical corner and 2 to 29 ps (mean
+7) at the fast corner (``make view-holds``). The corner extraction and the
+clock transition account for this together. At the fast corner, where hold
+binds, the worst pin moved by 1 ps and flat timing has 26 ps more. The top was
+not rebuilt on the present views for these figures.
+
+Each abstract gives its signal pins ``ANTENNAGATEAREA`` (the kit's gate areas
+of the inputs on the pin's net inside the level, SRAM pins included),
+``ANTENNADIFFAREA`` (driving outputs and antenna diodes on the net) and
+``ANTENNAPARTIALMETALAREA`` on each layer of the net's routing. The view stage
+checks the written abstract against the layout. With these figures the top's
+antenna check counts each partition input as a gate of its net. On the top
+layout above, in a copy of its database whose partition took the figures of
+the present abstract, it counted
+``u_partition3/acc_addr[31]`` beside the top's buffer and found no violation,
+and its note that the partition's inputs were not checked was gone.
+
 Reset
 =====
 
@@ -570,12 +819,14 @@ edge, which the top reaches along the south margin.
 Not checked
 ===========
 
-- The slow and fast timing views were written with the nominal extraction,
-  while sign-off scales wire capacitance by 1.12 and 0.88. The fast views pair
-  standard cells at -40 C with the SRAM's only fast Liberty, at -55 C. The
-  manifest marks these views as estimates.
-- No Liberty view of ``grd_top`` was compared with flat timing of its layout.
-  Flat timing of both levels was run at the slow and fast corners only.
+- The fast timing views pair standard cells at -40 C with the SRAM's only
+  fast Liberty, at -55 C. The manifest marks them as estimates.
+- The timing views were compared with flat timing at the few arcs of Timing
+  views only. Their arcs are scalar in the transition at each pin, so a
+  driver slower than ideal at a data input, or a clock transition other than
+  the one in the table there, is not modelled.
+- Flat timing of both levels (``make flat-timing``) was run at the slow and
+  fast corners only.
 - The top's GDS holds every shape of the SRAM cells twice, from the kit's
   SRAM layout and from the partition's layout, which also holds it. The
   shapes coincide.

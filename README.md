@@ -85,9 +85,6 @@ Known weaknesses, none of them a failed check:
   density.
 - The top's GDS holds every shape of the SRAM cells twice, from the kit's
   layout and from the partition's, which coincide.
-- The slow and fast timing views are written with the nominal extraction,
-  while sign-off scales wire capacitance by 1.12 and 0.88; the manifest marks
-  them as estimates.
 - Two mutants of the top's draw survive, and two of the partition's. Bit 0 of
   a multiply lane's low partial product, inverted in the sum, never carries
   into the kept bits, and `make proofs` proves the lane's output unchanged
@@ -141,11 +138,11 @@ Known weaknesses, none of them a failed check:
   signoff-5 the same analysis finished and set the mutant aside (29 of 30
   caught, record signoff-5). No bench run catches it, so the verdict depends
   on the machine's load.
-- The partition's timing views are written with the constraints' driving
-  cell on every input, which `write_timing_model` counts into the arcs from
-  the clock pin, so the top's own sign-off may read hold at the partitions'
-  pins better than it is. Flat timing of both netlists does not use the views,
-  and met hold by 0.061 ns (signoff-5). The difference was not measured.
+- The timing views are scalar in the transition at each input. The
+  partition's views take the clock transition of the top's partition clock
+  buffers at its clock tree stage and ideal data inputs, and their arcs were
+  compared with flat timing at a few pins only (integration reference, Timing
+  views).
 - The divider's port skew in `shift` (1.068 ns against 1.2) and the core and
   control window (0.725 ns against 0.8) leave 0.13 and 0.075 ns, and each
   stage of the divider feed moves both by 0.10 ns.
