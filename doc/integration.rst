@@ -816,6 +816,43 @@ halo. A partition's functional pins and clock are on Metal4 at its north edge,
 facing the strip of the top's logic, and its scan pins on Metal4 at its south
 edge, which the top reaches along the south margin.
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells in their base layers for metal-only
+fixes (specification, Spare cells): 56 groups in each partition and 130 at the
+top, one in each cell of a 140 um grid clear of the SRAMs, the partitions,
+the pin bands, the SRAM pin channels and the sample trunk's row. Each group
+holds an inverter, a NAND, a NOR, a buffer, an AND-OR, a 2:1 multiplexer, a
+scan flop with reset and a clock gate, with three tie-low cells. Instances
+are named ``spare_rROW_cCOLUMN_KIND``, with ``KIND`` one of ``inv``,
+``nand2``, ``nor2``, ``buf``, ``and_or``, ``mux2``, ``scan_flop``,
+``clock_gate``, ``tie_logic``, ``tie_mux`` and ``tie_clock``; the tie nets
+are ``spare_rROW_cCOLUMN_tie_*_net``.
+
+Every spare input is tied low, every output is open, and the spares are in
+the netlists, the SPEF and the LVS of both levels. The combinational spares,
+``tie_logic``, ``tie_mux`` and their nets are dont_touch in the databases.
+The spare flop's clock, reset and data are tied low, so it is held in reset,
+clocked by no tree and in no scan chain. A fix takes a spare's input off its
+tie net and onto the nets of the change, and its output onto the load; a
+spare flop also needs a clock leaf and a place in a chain, or an exception in
+the scan checks. ``make partition-spares-picture`` and ``make
+top-spares-picture`` mark the groups on the placed layouts.
+
+GDS structure
+=============
+
+The top's GDS defines each standard cell and the SRAM once, from the kit's
+layout, and the four partitions and the top's own SRAMs refer to the same
+cells. The partition's layout enters the top's merge with its kit cells
+emptied, and its own via cells take the prefix ``grd_partition_``, because
+the top's layout defines vias of the same names. ``make gds-structures``
+lists every structure of both GDS files with its shapes, references and
+placements, and fails where a kit cell holds other shapes than the kit's own
+cell, where the partition's cell in the top differs from the partition's GDS,
+or where a via or other cell holds a shape twice.
+
 Not checked
 ===========
 
@@ -827,9 +864,8 @@ Not checked
   the one in the table there, is not modelled.
 - Flat timing of both levels (``make flat-timing``) was run at the slow and
   fast corners only.
-- The top's GDS holds every shape of the SRAM cells twice, from the kit's
-  SRAM layout and from the partition's layout, which also holds it. The
-  shapes coincide.
+- The spare cells were placed and routed with their ties, but no
+  metal-only fix was made with them.
 - DRC of both levels treats the SRAMs as black boxes and does not check
   density. The stricter antenna deck passes on both GDS (two gates of the top
   at 200.7 in top-11, within its 10% margin).
