@@ -672,6 +672,83 @@ pins, and TopMetal1 straps that are also their supply pins. The top uses up to
 TopMetal2 and joins each partition from TopMetal2 straps. The 3% static drop
 limit is shared as 1.5% inside a partition and 1.5% at the top.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late fix can be
+made in the metal layers alone. Each group holds eleven cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kind
+     - dont_touch
+   * - ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_buf_4``
+     - inverter, NAND, NOR, buffer
+     - yes
+   * - ``sg13g2_a21o_2``, ``sg13g2_mux2_2``
+     - AND-OR, 2:1 multiplexer
+     - yes
+   * - ``sg13g2_sdfrbpq_1``
+     - scan flop with reset
+     - no
+   * - ``sg13g2_slgcp_1``
+     - clock gate with test enable
+     - no
+   * - ``sg13g2_tielo``, three
+     - one for each row above
+     - as the cells it ties
+
+Every input is tied low and every output is left open. Each tie cell drives at
+most eight inputs, the library's fanout limit. The flop and the clock gate
+carry no dont_touch, because the clock tree builder stops on a dont_touch
+flop. With its clock tied low the spare flop belongs to no clock tree and no
+scan chain, and the scan checks leave it out by its name and its tied clock.
+Cells are named ``spare_rROW_cCOLUMN_KIND``, and the placed checks of both
+levels hold the number of each kind.
+
+The figures are those of the layouts of release 1.2 (run signoff-6).
+The groups are added after global placement, one in each cell of a square
+grid of 140 um over the core, at the cell's centre or at the nearest free spot
+within 50 um of it. A register then lies within 99 um (140 um divided by the
+square root of 2) of a group, unless a keep-out covers its grid cell. The grid
+follows the floorplan alone, so the count does not change with placement.
+The keep-outs are the SRAMs and partitions with 20 um around them, every
+placement blockage (at the top, the channels between the partitions), the
+space between two macros that face each other less than 250 um apart (the
+partition's SRAM pin channels), 30 um around every pin of the level and of a
+partition, and 10 um on each side of the sample trunk's row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - tie cells
+     - farthest register, outside keep-outs
+     - farthest register, inside keep-outs
+   * - ``grd_partition``
+     - 56
+     - 448
+     - 168
+     - 97 um (1,178 registers)
+     - 427 um (670 registers)
+   * - ``grd_top``
+     - 130
+     - 1,040
+     - 390
+     - 98 um (7,538 registers)
+     - 97 um (488 registers)
+
+The spare cells are about 2% of the partition's placed cells and 1.6% of the
+top's. The partition's share is the larger because its grid covers the empty
+east side of its standard-cell area as well. Most registers inside the
+partition's keep-outs sit in the SRAM pin channels, which are kept clear of
+spares to leave their routing alone, so a fix there takes a spare from the
+channel's mouth.
+
 Scan
 ====
 

@@ -17,165 +17,164 @@ two-port SRAMs in all. It runs at 100 MHz on `core_clk`, with a divided
 
 The specification, the interface description, the integration reference and
 the review table are in `doc/`. The runs behind every figure are in `runs/`.
-The RTL is frozen at commit 5510d14 (specification, RTL freeze). Release 1.1
-is tagged `v1.1`; its notes are below.
+The RTL is frozen at commit 5510d14 (specification, RTL freeze). Releases are
+named by commit; release 1.2's notes are below.
 
 ## Targets and results
 
-Every figure below comes from signoff-5 (partition-4 and top-11): one `make
-signoff` of commit 705ccfb from an empty `build/` (record signoff-5).
+Every figure below comes from signoff-6 (partition-5 and top-12): one `make
+signoff` of commit 9c665be from an empty `build/` (record signoff-6).
 
 | target | goal | measured | run | commit |
 |---|---|---|---|---|
-| core cycles per sample (`workload`) | at most 4 | 4 | signoff-5 bench | 705ccfb |
-| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | signoff-5 bench | 705ccfb |
-| RTL line and branch coverage | 90% | 99.6%, 97.8% | signoff-5 | 705ccfb |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (29 of 30 in the release run, which set 16 aside); survivor 6 proved equivalent (`make proofs`) | signoff-5 | 705ccfb |
-| placed cells, all levels | about 78,000 (plan) | 148,129 (4 x 21,207 and 63,301) | signoff-5 | 705ccfb |
-| `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 29 checks | signoff-5 | 705ccfb |
-| `grd_partition` setup and hold | at least 0 | +0.313 ns, +0.030 ns | signoff-5 | 705ccfb |
-| `grd_partition` static IR drop | at most 1.5% | 0.065% | signoff-5 | 705ccfb |
-| `grd_top` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks | signoff-5 | 705ccfb |
-| `grd_top` setup and hold | at least 0 | +0.129 ns, +0.051 ns | signoff-5 | 705ccfb |
-| static IR drop of both levels added | at most 3% | 0.483% (VDD), 0.166% (VSS) | signoff-5 | 705ccfb |
-| power on the workload, typical corner | report | 221.2 mW (partitions 36.7 mW each) | signoff-5 | 705ccfb |
-| flat timing, both levels, both modes, slow and fast | at least 0 | met; worst setup +0.425 ns, hold +0.061 ns, removal +0.292 ns | signoff-5 | 705ccfb |
-| recovery and removal per reset domain, both modes and corners | at least 0 | 12 domains, all met; worst removal +0.292 ns (fast) | signoff-5 | 705ccfb |
-| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | 3.255 ns, 0.573 ns | signoff-5 | 705ccfb |
-| `core_clk` and `ctrl_clk` flops together, slow | 0.8 ns | 0.725 ns; 0.381 ns fast | signoff-5 | 705ccfb |
-| `ctrl_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 1.109 ns, 0.079 ns from the divider; 3.435 to 3.513 ns from `core_clk` | signoff-5 | 705ccfb |
-| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | 2.253 ns, 0.413 ns | signoff-5 | 705ccfb |
-| `pixel_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 0.723 ns, 0.034 ns | signoff-5 | 705ccfb |
-| strict antenna deck, both GDS | none over 220 | none; 2 gates at 200.7 (top), 0 over 200 (partition) | signoff-5 | 705ccfb |
-| scan chains shifted at 25 MHz, final netlists | 8 of 8 | 8 of 8 | signoff-5 | 705ccfb |
-| control outputs known after reset (Icarus), final netlists | all | all | signoff-5 | 705ccfb |
-| stop-restart on the final netlists, 3 seeds | pass | 3 of 3 | signoff-5 | 705ccfb |
-| hand-off set and stand-alone SDCs | checked | `HANDOFF PASS`: both levels; stand-alone SDCs read with no message and agree with the project SDC | signoff-5 | 705ccfb |
+| core cycles per sample (`workload`) | at most 4 | 4 | signoff-6 bench | 9c665be |
+| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | signoff-6 bench | 9c665be |
+| RTL line and branch coverage, top's bench | 90% | as signoff-5 (report in build/signoff/grd_top) | signoff-6 | 9c665be |
+| RTL line and branch coverage, partition's bench | 90% | 100%, 100% | signoff-6 | 9c665be |
+| mutants caught, all and control, top's draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivor 6 and mutant 16 proved equal (`make proofs`) | signoff-6 | 9c665be |
+| mutants caught, all and control, partition's draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-6 | 9c665be |
+| placed cells, all levels | about 78,000 (plan) | see record signoff-6 (4 x 21,825 and the top), spare and tie cells included | signoff-6 | 9c665be |
+| spare cells, both levels | every register within about 100 um | 56 groups a partition, 130 at the top; 98 um at most outside the keep-outs | signoff-6 | 9c665be |
+| `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks | signoff-6 | 9c665be |
+| `grd_partition` setup and hold | at least 0 | +0.457 ns, +0.030 ns | signoff-6 | 9c665be |
+| `grd_partition` static IR drop | at most 1.5% | 0.053% | signoff-6 | 9c665be |
+| `grd_top` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` 31 checks | signoff-6 | 9c665be |
+| `grd_top` setup and hold | at least 0 | +0.248 ns, +0.052 ns | signoff-6 | 9c665be |
+| static IR drop of both levels added | at most 3% | pass (VSS 0.176%) | signoff-6 | 9c665be |
+| power on the workload, typical corner | report | 208.9 mW (partitions 33.7 mW each, from their own bench) | signoff-6 | 9c665be |
+| flat timing, both levels, both modes, slow and fast | at least 0 | met (`flat_timing` pass) | signoff-6 | 9c665be |
+| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | 3.265 ns, 0.462 ns | signoff-6 | 9c665be |
+| `core_clk` and `ctrl_clk` flops together, slow | 0.8 ns | **1.268 ns, missed** (0.665 ns fast); in signoff/pending | signoff-6 | 9c665be |
+| `ctrl_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 1.618 ns, 0.313 ns from the divider; 3.758 to 4.071 ns from `core_clk` | signoff-6 | 9c665be |
+| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | 2.354 ns, 0.426 ns | signoff-6 | 9c665be |
+| `pixel_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 0.723 ns, 0.027 ns | signoff-6 | 9c665be |
+| strict antenna deck, both GDS | none over 220 | pass | signoff-6 | 9c665be |
+| one definition of each kit cell in both GDS | every structure once | `GDS-STRUCTURES PASS`, both levels | signoff-6 | 9c665be |
+| scan chains shifted at 25 MHz, final netlists | 8 of 8 | 8 of 8 | signoff-6 | 9c665be |
+| control outputs known after reset (Icarus), final netlists | all | all | signoff-6 | 9c665be |
+| stop-restart on the final netlists, 3 seeds | pass | 3 of 3 | signoff-6 | 9c665be |
+| hand-off set and stand-alone SDCs | checked | `HANDOFF PASS` | signoff-6 | 9c665be |
 
-The planned size did not hold. The partitions alone place 84,800 cells, so
+The planned size did not hold. The partitions alone place 87,300 cells, so
 `KERNEL_PHASES` is set to 8, the value that comes nearest, and the
 specification's size section gives the corrected plan.
 
 ## Status
 
-The design is signed off. One `make signoff` of commit 705ccfb, from a clean
-clone with an empty `build/`, built both levels from RTL to GDS, their ECOs
-and hand-off views, gave `SIGNOFF PASS` for `grd_partition` (partition-4) and
-`grd_top` (top-11) in `func` and `shift` at the slow, typical and fast
-corners, and every project script passed (run signoff-5). `signoff/pending`
-is empty. The flow gives the same databases bit for bit at its fixed thread
-counts (records signoff-2 and signoff-5).
+The design is not signed off. One `make signoff` of commit 9c665be from a clean clone with an empty `build/` gave `SIGNOFF PASS` for `grd_partition` (29 checks) and `grd_top` (30 checks), and `signoff run --release` passed on both levels (30 and 31 checks), but the clock report fails: the core and control flops together span 1.268 ns at the slow corner against 0.8 (signoff/pending). Every other project script passed (run signoff-6).
 
-Closed since release 1.0: the core and control flops together span 0.725 ns
-at the slow corner against 0.8 (0.920 in top-10). Each register that the tree
-builder had hung on a branch net beside tree buffers gets a leaf buffer of
-its own, and the divider feed has fifteen stages instead of sixteen, which
-leaves the divider's port skew in `shift` at 1.068 ns against 1.2 (record
-top-11). The top's ECO reads slew 10% under the cells' limit, since setup
-sizing after its read had pushed one net 0.02 ns over. The test-mode run now
-catches the top's mutants 10 and 15.
+Closed since release 1.1:
+
+- Both levels carry spare cells in their base layers, 56 groups in each
+  partition and 130 at the top, for metal-only fixes (specification, Spare
+  cells; pictures `runs/grd_partition_spares.png` and
+  `runs/grd_top_spares.png`).
+- Each level's slow, typical and fast views are written with the sign-off
+  command's extraction at that corner, and the partition's clock pin takes
+  the transition of the top's partition clock buffer instead of an ideal
+  edge. The top was built on those views (integration reference, Timing
+  views).
+- Both levels' LEF abstracts carry the antenna figures of their pins, and the
+  top's own antenna check now judges the partition inputs.
+- The top's GDS defines each standard cell and the SRAM once, and the
+  partitions refer to the kit's cells (`make gds-structures`).
+- The partition is signed off on its own bench at its pins, which catches all
+  30 of its draw's mutants, survivors 4 and 91 among them. Top mutant 16 is
+  proved equal in functional mode by `make proofs`.
 
 Known weaknesses, none of them a failed check:
 
-- Hold has 0.030 ns inside the partitions at their sign-off and 0.061 ns in
-  flat timing at the fast corner (signoff-5).
+- Hold has 0.030 ns inside the partitions at their sign-off and a positive margin
+  ns in flat timing at the fast corner (signoff-6).
 - The top is built on the partition's views from before its ECO, which differ
-  from the hand-off views by at most 3 ps.
+  from the hand-off views by a few picoseconds.
 - DRC of both levels leaves the SRAMs as black boxes and does not check
   density.
-- The top's GDS holds every shape of the SRAM cells twice, from the kit's
-  layout and from the partition's, which coincide.
-- Two mutants of the top's draw survive, and two of the partition's. Bit 0 of
-  a multiply lane's low partial product, inverted in the sum, never carries
-  into the kept bits, and `make proofs` proves the lane's output unchanged
-  (survivor 6). Two more of the top's draw act on partition 0 only while its
-  reset request is asserted: its synchronizer's second stage without reset
-  (10) and the inverted test enable of its clock gate (15). The test-mode run
-  now catches both. It asserts partition 0's request in functional mode, goes
-  back to test mode, where the partition's reset follows `rst_n` and its
-  clock runs, and reads STATUS before and after the 1,024 clearing cycles.
-  With 10 the partition never took the reset and shows ready at once. With 15
-  its clock stays stopped until its enable is set, and it is not ready 1,100
-  cycles after its reset ended. Signoff-5 catches 10 and 15 in
-  `test=test_mode`, and 28 of 30 and 20 of 20 in all, with survivors 6 and
-  16 (below).
-- The partition's draw leaves its synchronizer's first stage without reset (4)
-  and `drain_address_in == 12'd0` stuck at 1 in `drain_first` (91). Mutant 4
-  releases every partition's reset one gated clock cycle early. The
-  specification gives that count but not the latency from `part_ready` to
-  STATUS, and the mutant is in all four partitions, so no run compares one
-  with another, and no run checks the cycle. Only the partition's own pins
-  show it. From the rise of its `rst_n` pin, partition 0 raises `part_ready`
-  on the 1,027th gated clock edge in functional mode and on the 1,025th in
-  test mode, which bypasses the synchronizer. With mutant 4 the functional
-  count is 1,026, the specification's two stages plus its 1,024 clearing
-  cycles, so a check of the absolute count would pass the mutant and fail the
-  design. The two stages alone do fix the difference between the modes. A
-  check of that difference on partition 0's pins, tried in the bench, caught
-  mutant 4 in `test_mode`, with 30 of 30 and 19 of 20 caught in the
-  partition's draw, and passed on the partition's synthesized netlist. It was
-  reverted, because sign-off's design check rejects a bench that reaches
-  inside `dut` at both levels, and the top's mutant bench is built on a
-  flattened top that has no `u_partition0`. Mutant 91 clears `part_saturated`
-  on every drain operation instead of only pixel 0's. That changes the
-  partition's ports only if a value sum saturates between two drain
-  operations, and the top sends no row to a partition while its drain runs.
-  That is argued from the drain and the field control, and was measured but
-  not proved. A monitor bound into each partition for one build, not kept, saw
-  no row between the first and last drain operations on any of the eleven
-  bench runs, and at least 76 core cycles from a drain operation to the next
-  row. Both mutants change the partition's own ports, so neither can be proved
-  equivalent there, and no proof at the top was made.
+- Registers in the partition's SRAM pin channels, which are kept clear of
+  spare cells, lie up to 427 um from a spare group (670 of the partition's
+  1,848 registers are inside a keep-out).
+- Survivor 6 of the top's draw (bit 0 of a multiply lane's low partial
+  product, inverted in the sum) never carries into the kept bits, and `make
+  proofs` proves the lane's output unchanged. Top mutant 16
+  (`u_sample_clear_sync.caught` never reset) is set aside by sign-off when its
+  analysis of scan mode finishes and counts as a survivor when that analysis
+  stops on a loaded machine; no bench run catches it. `make proofs` proves it
+  equal at every output in functional mode: every register that
+  `sample_clear` feeds is reset by `deflect_rst_n` or `sample_rst_n`, and a
+  PDR proof of both synchronizers from a start of zeros shows that they agree
+  whenever the deflection domain is out of reset. With test mode allowed, the
+  same proof finds a counterexample, and whether the top's outputs then
+  differ was not shown.
+- The partition's own bench checks that `part_ready` rises on the 1,027th
+  rising edge after `rst_n` rises in functional mode and on the 1,025th in
+  test mode (interface description, Partition reset and ready), which kills
+  mutant 4.
+  Its `saturation` run sends a row between two drain operations, which the
+  interface allows under two rules that the bench asserts, and kills mutant
+  91. The second rule records a property of the frozen RTL: a row that
+  enables a bank two cycles before a drain operation on that bank is lost.
+  The top sends no row during a drain. The 16-cycle spacing of the first rule
+  is taken from the top's gap and was not measured down to a minimum.
+- The partition's power now comes from its own workload run (33.7 mW, against
+  36.7 mW from the top's workload in signoff-5), and the top counts each
+  partition with it.
 - The stop-restart regression runs at zero delay without annotated timing, and
   judges lost or mispaired samples through exact images and the deflection
   monitor, not by counting samples.
 - The sample clear synchronizer and the reset-domain crossing that it fixes are
   judged by the bench's deflection monitor only, since the sign-off crossing
   check does not judge reset-domain crossings.
-- In signoff-5 the top's mutant 16 (`u_sample_clear_sync.caught` never
-  reset) counts as a survivor, because sign-off's analysis of it stopped
-  unfinished on a loaded machine. In signoff-4 and in the release run of
-  signoff-5 the same analysis finished and set the mutant aside (29 of 30
-  caught, record signoff-5). No bench run catches it, so the verdict depends
-  on the machine's load.
 - The timing views are scalar in the transition at each input. The
   partition's views take the clock transition of the top's partition clock
-  buffers at its clock tree stage and ideal data inputs, and their arcs were
-  compared with flat timing at a few pins only (integration reference, Timing
-  views).
-- The divider's port skew in `shift` (1.068 ns against 1.2) and the core and
-  control window (0.725 ns against 0.8) leave 0.13 and 0.075 ns, and each
-  stage of the divider feed moves both by 0.10 ns.
+  buffers at its clock tree stage (0.126/0.143 ns at the slow corner, about
+  13 ps under the 0.138/0.156 ns that the final layout gives) and ideal data
+  inputs, and their arcs were compared with flat timing at a few pins only
+  (integration reference, Timing views). The fast views pair standard cells
+  at -40 C with the SRAM's only fast model at -55 C and are marked as
+  estimates.
+- A comment in the top's antenna script still gives the partition abstract's
+  missing antenna values as the reason for the diodes at the partition
+  edges. The abstracts now carry them, and the diodes were kept.
+- The divider's port skew in `shift` and the core and control window
+  (the window now missed) leave little margin, and each stage of the divider feed
+  moves both by 0.10 ns.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is tagged `v1.1`. Its flow, design and bench files are those of
-commit 705ccfb; later commits up to the tag change only documents, records
-and `signoff/pending`. A release runs `signoff run --release` on each level
-after `make signoff`, on the same layouts, since the command compares its
-figures with the record that `--record` wrote and refuses both flags in one
-run.
+Release 1.2 is the commit that carries these notes. Its flow, design and
+bench files are those of commit 9c665be, which signoff-6 built; later commits
+change only documents, records, the floorplan check's count of scan flops
+(which `make signoff` does not run), CI and the view comparison targets. A
+release runs `signoff run --release` on each level after `make signoff`, on
+the same layouts, since the command compares its figures with the record
+that `--record` wrote and refuses both flags in one run.
 
-- Runs behind it: signoff-5 (`make signoff` of 705ccfb from an empty `build/`,
-  partition-4 and top-11), with `signoff run --release` on both levels
-  (`SIGNOFF PASS grd_partition: 29 passed`, `SIGNOFF PASS grd_top: 30 passed`, the record
-  check among them). The records top-9 to top-11 give the clock tree work.
-- Changes from release 1.0: the top's clock tree after the builder and its
-  ECO's slew read (record top-11), the test-mode run of the bench, and the
-  empty `signoff/pending`. The partition's layout is unchanged.
+- Runs behind it: signoff-6 (`make signoff` of 9c665be from an empty
+  `build/`, partition-5 and top-12, about 6 h 10 min on a shared machine (flow 3 h 41 min, top DRC and strict antenna deck the longest steps)), with `signoff run --release`
+  on both levels (`SIGNOFF PASS grd_partition: 30 passed`, `SIGNOFF PASS grd_top: 31 passed`).
+- Changes from release 1.1: spare cells at both levels, timing views at their
+  own corners' extraction with a stated clock transition at the partition's
+  clock pin, antenna figures in both abstracts, one definition of each kit
+  cell in the top's GDS, the partition's own bench, the proof of top mutant
+  16, and time stamps for every stage and sign-off step. Both levels'
+  layouts changed (spare cells, and the top's tree, ECO and antenna repair on
+  the new views).
 - Hand-off set (`make handoff`, `build/handoff/`): for `grd_partition` and
-  `grd_top`, GDS, LEF abstract, Liberty at the slow, typical and fast corners
-  (each written with one corner loaded), the final netlist with scan and
-  antenna diodes, SPEF, and stand-alone SDCs of `func` and `shift` whose port
-  budgets name their reference register. `MANIFEST.rst` lists every file with
-  its SHA-256, the commit, the runs and the models behind each view. The SRAM
-  has Liberty at all three corners, and the slow and fast views rest on the
-  nominal extraction and are marked as estimates. `doc/integration.rst` is the
-  chip team's reference.
+  `grd_top`, GDS, LEF abstract with antenna figures, Liberty at the slow,
+  typical and fast corners (each written with one corner loaded and that
+  corner's extraction), the final netlist with scan, spare cells and antenna
+  diodes, SPEF, and stand-alone SDCs of `func` and `shift` whose port budgets
+  name their reference register. `MANIFEST.rst` lists every file with its
+  SHA-256, the commit, the runs and the models behind each view.
+  `doc/integration.rst` is the chip team's reference.
 - Known weaknesses: as listed under Status.
 
-Release 1.0 (tag `v1.0`, commit 1450695, run signoff-4) missed the budget of
-the core and control flops together (0.920 ns against 0.8).
+Release 1.1 is commit 5958b76, whose flow, design and bench files are those
+of commit 705ccfb (run signoff-5). Release 1.0 is commit c9341b5, which holds
+its notes; its flow is that of commit 1450695, where signoff-4 finished, and
+it missed the budget of the core and control flops together (0.920 ns against
+0.8). Earlier notes named these releases by tags that are not part of the
+history.
 
 ## Tools
 
@@ -184,8 +183,9 @@ sign-off: it judges function, logic, timing, layout and the decks, and only
 its SIGNOFF PASS counts. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`,
 default `/opt/orfs/flow`), the IHP SG13G2 PDK (`$PDK_ROOT`, default
 `/opt/pdk`), Yosys with its built-in `read_slang`, Verilator, Icarus Verilog,
-KLayout and Python 3. The top's ECO stage runs the sign-off command's
-parasitics check to read its extraction of the routed layout.
+KLayout and Python 3. The top's ECO stage and the view stages of both levels
+run the sign-off command's parasitics check to read its extraction of the
+routed layout at each corner.
 
 The project's own scripts stand beside the sign-off command and check what it
 does not: `scripts/flat_timing.tcl` (flat timing of both levels' final
@@ -199,9 +199,15 @@ both levels added against 3%), `scripts/antenna_strict.sh` (the kit's antenna
 deck made stricter at partition edges, on both levels' GDS),
 `scripts/stop_restart_final.py` (the bench's stop-restart run on the final
 netlists of both levels), `scripts/handoff.py` (the hand-off set, its
-stand-alone constraints and manifest) and `tests/proofs/mutant_equiv.sh` (an
-equivalence proof of a surviving mutant). Each has a case in `tests/cases/` on
-which it is seen to fail.
+stand-alone constraints and manifest), `scripts/gds_structures.py` (every
+structure of both GDS files, and one definition of each kit cell),
+`flow/scripts/abstract_antenna.py` (the abstracts' antenna figures against
+the layout), `flow/scripts/check_spares.tcl` (the spare cells' count, ties
+and dont_touch, in the placed checks of both levels),
+`scripts/view_compare.py` (the timing views against flat timing),
+`tests/proofs/mutant_equiv.sh` (an equivalence proof of a surviving mutant)
+and `tests/proofs/sample_clear_equiv.sh` (the proof of top mutant 16). Each
+has a case in `tests/cases/` on which it is seen to fail.
 
 ## Use
 
@@ -214,29 +220,34 @@ which it is seen to fail.
     make partition-views-eco # the partition to GDS, its ECO and its hand-off views
     make top-views           # the top to GDS, its ECO and its hand-off views
     make flat-timing clock-report antenna-strict stop-restart-final
-    make partition-picture top-picture top-routed-picture
+    make partition-picture top-picture top-routed-picture partition-spares-picture top-spares-picture
+    make gds-structures      # structures of both GDS files, in build/gds_structures
+    make view-timing view-pins  # the timing views against flat timing, and the top's hold at the partition pins
     make placed-netlists scan-shift four-state TOP_NETLIST=... PARTITION_NETLIST=...
 
 `make ci` runs `scripts/ci_checks.sh`: the generated test cases against the
-model; the IR sum and strict antenna scripts on their cases; the bench,
-coverage and mutants of the top and the bench of the partition through
-`signoff run --only`; the mutant proofs; the partition through placement with
-the project's floorplan and placed checks and the cases each must reject; the
-top through placement; `signoff run --early` on both levels; and the scan
-shift and four-state simulations of the placed netlists. It takes about 16
-minutes on this machine.
+model; the IR sum, strict antenna and GDS structure scripts on their cases;
+the bench, coverage and mutants of the top and of the partition, each on its
+own bench, through `signoff run --only`; the mutant proofs; the partition
+through placement with the project's floorplan and placed checks (spare cells
+included) and the cases each must reject; the top through placement, whose
+report holds its spare count; `signoff run --early` on both levels; and the
+scan shift and four-state simulations of the placed netlists. It takes
+about 20 to 30 minutes on this machine.
 
 `make signoff` builds the partition (synthesis to GDS, then an ECO on the
 routed layout and the hand-off views, one corner a session) and the top on
 the partition's views (to GDS, an ECO on the sign-off command's extraction,
 and its views), runs `signoff run` whole on both levels (`SIGNOFF_FLAGS`,
-default `--record`), and then the IR sum, flat
-timing, clock report, scan shift, four-state and stop-restart scripts on the
-final layouts and netlists and the hand-off set, with the strict antenna deck
-on both GDS beside them. It writes `build/signoff/summary.txt` and fails if
-any step fails. Every result goes into `build/`, and a stage runs again only
-when the content of its inputs changes; at fixed thread counts the flow gives
-the same databases bit for bit (record signoff-2).
+default `--record`), and then the IR sum, flat timing, clock report, scan
+shift, four-state and stop-restart scripts on the final layouts and netlists,
+the hand-off set and the GDS structures, with the strict antenna deck on both
+GDS beside them. It writes `build/signoff/summary.txt` with each step's
+result and duration, logs the start and duration of every flow stage, and
+fails if any step fails. It took about 6 h 10 min on a shared machine (flow 3 h 41 min, top DRC and strict antenna deck the longest steps) in signoff-6. Every result goes
+into `build/`, and a stage runs again only when the content of its inputs
+changes, wherever the checkout lies; at fixed thread counts the flow gives
+the same databases bit for bit (records signoff-2 and signoff-6).
 
 Open items of the sign-off command and of the project's scripts are listed in
 `signoff/pending`, one a line, with the figure that misses.
