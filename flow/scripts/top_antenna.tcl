@@ -3,9 +3,11 @@ source [file join [file dirname [info script]] top_channels.tcl]
 source [file join [file dirname [info script]] top_route_layers.tcl]
 
 # antenna diodes at the partition edges
-# The partition's abstract has no antenna values, so the router cannot see how much gate the
-# partition's inputs carry or how long the wires from its outputs run. Every partition input gets
-# a diode beside its pin, and every top gate that a partition output drives gets one beside it.
+# The diodes came in when the partition's abstract carried no antenna figures, so that the router
+# could not see how much gate the partition's inputs carry or how long the wires from its outputs
+# run. The abstract now carries them (abstract_antenna.py), and the diodes stay as a margin: every
+# partition input gets a diode beside its pin, and every top gate that a partition output drives
+# gets one beside it.
 source [file join [file dirname [info script]] top_legal.tcl]
 set geometry [::top_legal_geometry]
 set block [ord::get_db_block]
