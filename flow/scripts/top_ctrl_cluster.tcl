@@ -11,10 +11,14 @@
 # the tree.
 # After global placement, every register of the control domain (the register file, its reset
 # synchronizer and the divider) that lies more than CTRL_SPAN/2 um east or west of the domain's
-# median is moved to that edge, below any macro or blockage it would land on; detailed placement
-# then legalizes it. A placement region would do the same in global placement, but the detailed
-# placer keeps every other cell out of a region, inclusive or not, and the register file shares
-# its area with the core logic.
+# median is moved inside that edge, into a band 150 um wide in which the moved registers keep
+# their order, and below any macro or blockage it would land on. With the registers held in
+# place, global placement runs again from where it stopped (incremental), so that the logic
+# they feed follows them: moved alone, the 150 kernel table registers drew 256 nets 1.2 mm west
+# under the weight SRAMs, and global routing did not converge (dev build of 57e1088). Detailed
+# placement then legalizes the registers with the rest. A placement region would hold them in
+# global placement, but the detailed placer keeps every other cell out of a region, inclusive
+# or not, and the register file shares its area with the core logic.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -58,24 +62,54 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+set band [expr {150 * $dbu}]
+set floor [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "grd_partition"} {
+    set floor [expr {max($floor, [[$inst getBBox] yMax] + $halo)}]
+  }
+}
 set moved 0
 foreach inst $registers {
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  set nx [expr {min(max($x, $x_lo), $x_hi - $width)}]
-  if {$nx == $x} {
+  if {$x < $x_lo} {
+    set nx [expr {$x_lo + round($band * double($x - $first) / max(1, $x_lo - $first))}]
+  } elseif {$x > $x_hi - $width} {
+    set nx [expr {$x_hi - $width - round($band * double($last - $x) / max(1, $last - $x_hi + $width))}]
+  } else {
     continue
   }
+  # below a macro or blockage, mirrored at its lower edge so that the moved registers keep their
+  # spread, and above the partitions
   foreach box $obstacles {
     lassign $box bx0 by0 bx1 by1
-    if {$nx + $width > $bx0 && $nx < $bx1 && $y + $height > $by0 && $y < $by1} {
-      set y [expr {$by0 - $height - 2 * $dbu}]
+    if {$nx + $width > $bx0 && $nx < $bx1 && $y + $height > $by0 && $y < $by1 && $by0 > $floor} {
+      set y [expr {max($floor, 2 * $by0 - $y - 2 * $height - 2 * $dbu)}]
     }
   }
   $inst setLocation $nx $y
   incr moved
 }
+
+# the rest placed again around the registers, held where they stand
+foreach inst $registers {
+  $inst setPlacementStatus FIRM
+}
+set args [list -incremental -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend args -routability_driven
+}
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend args -timing_driven
+}
+log_cmd global_placement {*}$args
+foreach inst $registers {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
 lassign [::ctrl_span $registers] new_first new_last
 utl::info FLW 961 [format "control registers: %d, spanned %.0f..%.0f um, %d moved into %.0f..%.0f um, now %.0f..%.0f um" \
   [llength $registers] [expr {$first / double($dbu)}] [expr {$last / double($dbu)}] $moved \
