@@ -60,7 +60,7 @@ top-place-layout: top-floorplan
 	$(TOP_STAGE) $(TOP_STAMPS)/place $(TOP_WORK)/placed.odb \
 	  -- $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(TOP_FLOW_SDC) $(TOP_SCRIPTS)/top_scan_stitch.tcl \
 	     $(TOP_SCRIPTS)/top_pins.tcl $(TOP_SCRIPTS)/top_place_repair.tcl $(TOP_SCRIPTS)/top_legal.tcl \
-	     $(TOP_SCRIPTS)/spare_cells.tcl $(TOP_SCRIPTS)/top_global_place.tcl $(TOP_SCRIPTS)/top_ctrl_cluster.tcl \
+	     $(TOP_SCRIPTS)/spare_cells.tcl \
 	  -- bash -c '$(ORFS_TOP) do-place && cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb'
 
 top-cts: top-place-layout

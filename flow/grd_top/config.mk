@@ -60,9 +60,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_global_place.tcl
-# the control domain's registers within this many um east to west (top_ctrl_cluster.tcl)
-export CTRL_SPAN = 800
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/spare_cells.tcl
 # spare cell groups, one in each cell of a 140 um grid clear of the keep-outs, so that a
 # register lies within 99 um of one
 export SPARE_PITCH = 140
