@@ -61,7 +61,8 @@ signoff: partition-views-eco top-views
 	  tail -n 3 $(SIGNOFF_DIR)/$$name.log; \
 	  echo "$$result $$name, $$(($$(date +%s) - start)) s" | tee -a $(SIGNOFF_DIR)/summary.txt; }; \
 	echo "=== antenna_strict, started $$(date -u +%FT%TZ)"; antenna_start=$$(date +%s); \
-	$(MAKE) -j2 antenna-strict >$(SIGNOFF_DIR)/antenna_strict.log 2>&1 & antenna=$$!; \
+	( $(MAKE) -j2 antenna-strict >$(SIGNOFF_DIR)/antenna_strict.log 2>&1; result=$$?; \
+	  echo "$$(($$(date +%s) - antenna_start))" >$(SIGNOFF_DIR)/antenna_strict.seconds; exit $$result ) & antenna=$$!; \
 	step signoff_partition $(SIGNOFF) run signoff/grd_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/grd_partition; \
 	step signoff_top $(SIGNOFF) run signoff/grd_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/grd_top; \
 	step ir_sum python3 scripts/ir_sum.py $(SIGNOFF_DIR)/grd_top/report.json $(SIGNOFF_DIR)/grd_partition/report.json; \
@@ -76,7 +77,8 @@ signoff: partition-views-eco top-views
 	step gds_structures $(MAKE) gds-structures; \
 	echo "=== antenna_strict"; if wait $$antenna; then result=pass; else result=FAIL; status=1; fi; \
 	tail -n 3 $(SIGNOFF_DIR)/antenna_strict.log; \
-	echo "$$result antenna_strict, $$(($$(date +%s) - antenna_start)) s" | tee -a $(SIGNOFF_DIR)/summary.txt; \
+	echo "$$result antenna_strict, $$(cat $(SIGNOFF_DIR)/antenna_strict.seconds 2>/dev/null || echo unknown) s (beside the steps above)" \
+	  | tee -a $(SIGNOFF_DIR)/summary.txt; \
 	echo; cat $(SIGNOFF_DIR)/summary.txt; exit $$status
 
 clean:

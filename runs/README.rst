@@ -291,6 +291,36 @@ from its clock tree and are estimates.
      - 0
      - 1,061,745
      - `signoff-5 <signoff-5.rst>`_
+   * - partition-5
+     - 9c665be
+     - GDS after ECO with spare cells, SIGNOFF PASS (signoff-6); bench of its own
+     - +0.457
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 318,438
+     - `signoff-6 <signoff-6.rst>`_
+   * - top-12
+     - 9c665be
+     - GDS after ECO with spare cells, on views at their own corners, SIGNOFF PASS (signoff-6); clock report missed the core and control flops together (1.268 ns against 0.8)
+     - +0.248
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 1,091,004
+     - `signoff-6 <signoff-6.rst>`_
+   * - signoff-6
+     - 9c665be
+     - ``make signoff`` from an empty ``build/``: both levels SIGNOFF PASS, release runs pass; clock report FAIL, every other script passes
+     - +0.248
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 1,091,004
+     - `signoff-6 <signoff-6.rst>`_
 
 Records without a row: `flat-1 <flat-1.rst>`_ and `flat-2 <flat-2.rst>`_
 (flat timing and clock reports across both levels), `scan-1 <scan-1.rst>`_.

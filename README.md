@@ -29,20 +29,20 @@ signoff` of commit 9c665be from an empty `build/` (record signoff-6).
 |---|---|---|---|---|
 | core cycles per sample (`workload`) | at most 4 | 4 | signoff-6 bench | 9c665be |
 | field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | signoff-6 bench | 9c665be |
-| RTL line and branch coverage, top's bench | 90% | as signoff-5 (report in build/signoff/grd_top) | signoff-6 | 9c665be |
+| RTL line and branch coverage, top's bench | 90% | 99.6%, 97.8% | signoff-6 | 9c665be |
 | RTL line and branch coverage, partition's bench | 90% | 100%, 100% | signoff-6 | 9c665be |
 | mutants caught, all and control, top's draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivor 6 and mutant 16 proved equal (`make proofs`) | signoff-6 | 9c665be |
 | mutants caught, all and control, partition's draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-6 | 9c665be |
-| placed cells, all levels | about 78,000 (plan) | see record signoff-6 (4 x 21,825 and the top), spare and tie cells included | signoff-6 | 9c665be |
+| placed cells, all levels | about 78,000 (plan) | 152,293 (4 x 21,825 and 64,993 at the top), spare and tie cells included | signoff-6 | 9c665be |
 | spare cells, both levels | every register within about 100 um | 56 groups a partition, 130 at the top; 98 um at most outside the keep-outs | signoff-6 | 9c665be |
 | `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks | signoff-6 | 9c665be |
 | `grd_partition` setup and hold | at least 0 | +0.457 ns, +0.030 ns | signoff-6 | 9c665be |
 | `grd_partition` static IR drop | at most 1.5% | 0.053% | signoff-6 | 9c665be |
 | `grd_top` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` 31 checks | signoff-6 | 9c665be |
 | `grd_top` setup and hold | at least 0 | +0.248 ns, +0.052 ns | signoff-6 | 9c665be |
-| static IR drop of both levels added | at most 3% | pass (VSS 0.176%) | signoff-6 | 9c665be |
+| static IR drop of both levels added | at most 3% | 0.536% VDD, 0.176% VSS | signoff-6 | 9c665be |
 | power on the workload, typical corner | report | 208.9 mW (partitions 33.7 mW each, from their own bench) | signoff-6 | 9c665be |
-| flat timing, both levels, both modes, slow and fast | at least 0 | met (`flat_timing` pass) | signoff-6 | 9c665be |
+| flat timing, both levels, both modes, slow and fast | at least 0 | setup +0.354 ns, hold +0.065 ns, recovery +4.956 ns, removal +0.371 ns | signoff-6 | 9c665be |
 | `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | 3.265 ns, 0.462 ns | signoff-6 | 9c665be |
 | `core_clk` and `ctrl_clk` flops together, slow | 0.8 ns | **1.268 ns, missed** (0.665 ns fast); in signoff/pending | signoff-6 | 9c665be |
 | `ctrl_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 1.618 ns, 0.313 ns from the divider; 3.758 to 4.071 ns from `core_clk` | signoff-6 | 9c665be |
@@ -84,8 +84,8 @@ Closed since release 1.1:
 
 Known weaknesses, none of them a failed check:
 
-- Hold has 0.030 ns inside the partitions at their sign-off and a positive margin
-  ns in flat timing at the fast corner (signoff-6).
+- Hold has 0.030 ns inside the partitions at their sign-off and 0.065 ns in
+  flat timing at the fast corner (signoff-6).
 - The top is built on the partition's views from before its ECO, which differ
   from the hand-off views by a few picoseconds.
 - DRC of both levels leaves the SRAMs as black boxes and does not check
@@ -132,9 +132,6 @@ Known weaknesses, none of them a failed check:
   (integration reference, Timing views). The fast views pair standard cells
   at -40 C with the SRAM's only fast model at -55 C and are marked as
   estimates.
-- A comment in the top's antenna script still gives the partition abstract's
-  missing antenna values as the reason for the diodes at the partition
-  edges. The abstracts now carry them, and the diodes were kept.
 - The divider's port skew in `shift` and the core and control window
   (the window now missed) leave little margin, and each stage of the divider feed
   moves both by 0.10 ns.
@@ -150,7 +147,7 @@ the same layouts, since the command compares its figures with the record
 that `--record` wrote and refuses both flags in one run.
 
 - Runs behind it: signoff-6 (`make signoff` of 9c665be from an empty
-  `build/`, partition-5 and top-12, about 6 h 10 min on a shared machine (flow 3 h 41 min, top DRC and strict antenna deck the longest steps)), with `signoff run --release`
+  `build/`, partition-5 and top-12, 3 h 25 min 30 s: the flow of both levels 1 h 41 min, the top's sign-off 67 min), with `signoff run --release`
   on both levels (`SIGNOFF PASS grd_partition: 30 passed`, `SIGNOFF PASS grd_top: 31 passed`).
 - Changes from release 1.1: spare cells at both levels, timing views at their
   own corners' extraction with a stated clock transition at the partition's
@@ -232,8 +229,9 @@ own bench, through `signoff run --only`; the mutant proofs; the partition
 through placement with the project's floorplan and placed checks (spare cells
 included) and the cases each must reject; the top through placement, whose
 report holds its spare count; `signoff run --early` on both levels; and the
-scan shift and four-state simulations of the placed netlists. It takes
-about 20 to 30 minutes on this machine.
+scan shift and four-state simulations of the placed netlists. `.ci/run` on
+a clean clone of commit 2503859 passed 19 of 19 steps in 1,937 s, beside two
+development builds of the top on the same machine.
 
 `make signoff` builds the partition (synthesis to GDS, then an ECO on the
 routed layout and the hand-off views, one corner a session) and the top on
@@ -244,7 +242,10 @@ shift, four-state and stop-restart scripts on the final layouts and netlists,
 the hand-off set and the GDS structures, with the strict antenna deck on both
 GDS beside them. It writes `build/signoff/summary.txt` with each step's
 result and duration, logs the start and duration of every flow stage, and
-fails if any step fails. It took about 6 h 10 min on a shared machine (flow 3 h 41 min, top DRC and strict antenna deck the longest steps) in signoff-6. Every result goes
+fails if any step fails. In signoff-6 it took 3 h 25 min 30 s from its log's time stamps: the partition's
+flow 21 min, the top's 80 min, the partition's sign-off 12 min, the top's 67
+min and the scripts after them 27 min, with the strict antenna deck (about 21
+min) beside the sign-off runs (record signoff-6). Every result goes
 into `build/`, and a stage runs again only when the content of its inputs
 changes, wherever the checkout lies; at fixed thread counts the flow gives
 the same databases bit for bit (records signoff-2 and signoff-6).
