@@ -646,6 +646,21 @@ The clock report gives the control tree's insertion from the divider output and
 from the ``core_clk`` port, and the skew of the core and control sinks taken
 together, which must stay within the core skew of 0.8 ns.
 
+Both conditions fix the control tree's own insertion: the divider's clock may
+come no more than 1.2 ns before the core port registers' mean, and the control
+flops follow it by its clock-to-output delay (about 0.30 ns at the slow
+corner), the clock mux (0.22 ns) and the tree, so a tree deeper than about
+1.2 ns puts the latest control flop outside the 0.8 ns window whatever the
+feed's length. The insertion of the builder's H-tree over the control sinks
+grows with their span, and the placer is free to spread the control
+registers along the strip: over 1.1 mm the tree took 1.109 ns, over 2.0 mm
+1.618 ns (records top-11 and signoff-6). The control sinks are therefore split
+along x into at most eight groups, each small in span and count, and each
+group's tap is fed from a buffer beside the clock mux through a chain of
+``sg13g2_buf_16`` of the same number of stages for every tap, with the mux
+moved to the middle of the taps' span. The builder's own trees start at the
+taps (record top-13).
+
 The sample clock enters at the west edge, and its flops spread over the whole
 4.8 mm of the strip. A trunk of ``sg13g2_buf_16`` runs in the channel between
 the partitions and the weight SRAMs. The port drives a feed of three equal legs

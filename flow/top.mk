@@ -66,7 +66,8 @@ top-place-layout: top-floorplan
 top-cts: top-place-layout
 	$(TOP_STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb \
 	  -- $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_FLOW_SDC) $(TOP_SCRIPTS)/post_cts.tcl \
-	     $(TOP_SCRIPTS)/top_pre_cts.tcl $(TOP_SCRIPTS)/top_sample_trunk.tcl $(TOP_SCRIPTS)/top_post_cts.tcl \
+	     $(TOP_SCRIPTS)/top_pre_cts.tcl $(TOP_SCRIPTS)/top_sample_trunk.tcl $(TOP_SCRIPTS)/top_ctrl_trunk.tcl \
+	     $(TOP_SCRIPTS)/top_post_cts.tcl \
 	     $(TOP_SCRIPTS)/top_hold.tcl \
 	     $(TOP_SCRIPTS)/top_corner_report.tcl \
 	  -- bash -c '$(ORFS_TOP) do-cts && \

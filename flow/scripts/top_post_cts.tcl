@@ -224,10 +224,11 @@ $::divider_split setLocation $mx [expr {$my - 2 * $height}]
 # stages it came 1.51 ns early (record top-9). With sixteen it came 0.98 ns early, and the
 # control flops ended 0.12 ns after the 0.8 ns window that the core and control flops share
 # (record top-10). The window's early edge was one core register on a branch of the tree, below;
-# with that register on a leaf of its own, fifteen stages are expected to leave about 0.06 ns in
-# the window and 0.12 ns of port skew (record top-11).
+# with that register on a leaf of its own, fifteen stages left 0.075 ns in the window and 0.13 ns
+# of port skew (record top-11). The control taps (top_ctrl_trunk.tcl) bring the control flops
+# earlier, so fourteen stages keep them inside the window and leave about 0.09 ns of port skew.
 set net [[$root findITerm X] getNet]
-set divider_stages [expr {[info exists ::env(DIVIDER_FEED_STAGES)] ? $::env(DIVIDER_FEED_STAGES) : 15}]
+set divider_stages [expr {[info exists ::env(DIVIDER_FEED_STAGES)] ? $::env(DIVIDER_FEED_STAGES) : 14}]
 for {set step 1} {$step <= $divider_stages} {incr step} {
   set fraction [expr {double($step) / ($divider_stages + 1)}]
   set net [::feed_buffer $block sg13g2_buf_16 divider_feed$step [expr {round($bx + ($mx - $bx) * $fraction)}] \
@@ -248,7 +249,7 @@ global_connect
 # as built (their budgets are met, record top-10).
 set branch_index 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_\d+_\d+_\d+_(core|ctrl)_clk$} [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_\d+_\d+_\d+_((core|ctrl)_clk|ctrl_tap\d+_net)$} [$net getName]]} {
     continue
   }
   set buffers 0

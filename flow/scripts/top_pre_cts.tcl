@@ -92,8 +92,12 @@ utl::info FLW 984 "[$divider getName]/CLK and [$mux getName]/A1 held off the tre
 # sample clock trunk
 source [file join [file dirname [info script]] top_sample_trunk.tcl]
 
-# The builder works from the listed nets only, so the trunk above the sample taps is kept.
-set roots [list [[[$block findBTerm core_clk] getNet] getName] $ctrl_net \
+# control clock taps
+source [file join [file dirname [info script]] top_ctrl_trunk.tcl]
+
+# The builder works from the listed nets only, so the trunk above the sample taps and the chains
+# above the control taps are kept.
+set roots [list [[[$block findBTerm core_clk] getNet] getName] {*}$::ctrl_tap_nets \
   [[[$block findBTerm pixel_clk] getNet] getName] {*}$::sample_tap_nets]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$roots}"
 utl::info FLW 985 "tree roots: $roots"
