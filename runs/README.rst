@@ -321,6 +321,16 @@ from its clock tree and are estimates.
      - 0
      - 1,091,004
      - `signoff-6 <signoff-6.rst>`_
+   * - top-13
+     - 378bce3
+     - development build 6 on signoff-6's partition and placement, control clock taps: clock report pass (window 0.778 ns against 0.8); sign-off checks pass but DRC, not finished
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0
+     - see record
+     - `top-13 <top-13.rst>`_
 
 Records without a row: `flat-1 <flat-1.rst>`_ and `flat-2 <flat-2.rst>`_
 (flat timing and clock reports across both levels), `scan-1 <scan-1.rst>`_.

@@ -63,6 +63,22 @@ specification's size section gives the corrected plan.
 
 The design is not signed off. One `make signoff` of commit 9c665be from a clean clone with an empty `build/` gave `SIGNOFF PASS` for `grd_partition` (29 checks) and `grd_top` (30 checks), and `signoff run --release` passed on both levels (30 and 31 checks), but the clock report fails: the core and control flops together span 1.268 ns at the slow corner against 0.8 (signoff/pending). Every other project script passed (run signoff-6).
 
+Since release 1.2, the top's flow (commit 378bce3) feeds the control clock's
+sinks through eight taps from a clock mux moved to the middle of their span,
+instead of the builder's H-tree over all of them (specification, Clock
+budgets). On a development build of the top on signoff-6's partition and
+placement (record top-13, build 6) the clock report passes at both corners,
+the core and control window 0.778 ns against 0.8 at the slow corner and
+0.374 ns at the fast, with flat timing passing in both modes. Its `signoff run` of the top passed
+every check up to IR drop, timing, clocks and port skew among them, and LVS
+passed in a run of its own once the partition's sign-off results stood beside
+it; its DRC had not finished when this was written.
+No clean `make signoff` has run on that flow, so the item stays in
+signoff/pending. Five earlier builds are in the same record: four held the
+control registers together in placement, and global routing did not converge
+or the placer diverged; the fifth, taps without moving the mux, missed the
+window by 0.042 ns.
+
 Closed since release 1.1:
 
 - Both levels carry spare cells in their base layers, 56 groups in each
@@ -133,8 +149,9 @@ Known weaknesses, none of them a failed check:
   at -40 C with the SRAM's only fast model at -55 C and are marked as
   estimates.
 - The divider's port skew in `shift` and the core and control window
-  (the window now missed) leave little margin, and each stage of the divider feed
-  moves both by 0.10 ns.
+  (missed in release 1.2, 0.022 ns of margin on top-13's build 6) leave
+  little margin, and each stage of the divider feed moves both by about
+  0.10 ns.
 
 ## Release 1.2
 
@@ -230,8 +247,8 @@ through placement with the project's floorplan and placed checks (spare cells
 included) and the cases each must reject; the top through placement, whose
 report holds its spare count; `signoff run --early` on both levels; and the
 scan shift and four-state simulations of the placed netlists. `.ci/run` on
-a clean clone of commit 2503859 passed 19 of 19 steps in 1,937 s, beside two
-development builds of the top on the same machine.
+a clean clone of commit 378bce3 with an empty `HOME` passed 19 of 19 steps in
+1,895 s, beside a sign-off run of the top on the same machine.
 
 `make signoff` builds the partition (synthesis to GDS, then an ECO on the
 routed layout and the hand-off views, one corner a session) and the top on
