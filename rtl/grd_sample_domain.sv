@@ -3,6 +3,7 @@ module grd_sample_domain (
     input  logic        sample_rst_n,
     input  logic        deflect_rst_n,
     input  logic        generator_clear,
+    input  logic        write_allowed,
 
     input  logic [63:0] sample_data,
     input  logic        sample_valid,
@@ -235,8 +236,12 @@ module grd_sample_domain (
     );
 
     // the end entry goes one edge after the last step's own entry, which would otherwise take the same edge
+    // A sample soft reset releases the FIFO's write side two edges before the generator's clear
+    // acts, so an entry of the aborted field could reach the emptied FIFO on those edges.
+    // write_allowed rises only on the edge after the clear has acted, and holds every write back
+    // until then.
     assign paired_write = tap_step && input_valid;
-    assign fifo_write_enable = paired_write || end_pending;
+    assign fifo_write_enable = (paired_write || end_pending) && write_allowed;
     assign fifo_write_data = end_pending ? {1'b1, 96'd0} : {1'b0, tap_x, tap_y, input_data};
 
     // field end

@@ -247,8 +247,14 @@ module grd_top #(
 
     // Each of these is high once its domain is out of reset, and is read by
     // the core through a synchronizer instead of the reset net itself. The
-    // sample side also waits for the end of the generator's clear, since the
-    // two synchronizers release one edge apart.
+    // sample side also waits for the end of the generator's clear, which acts
+    // two edges after the sample reset has released the FIFO's write side;
+    // until it rises the sample FIFO takes no write. The generator's field
+    // handshake also runs on through those edges: its done toggle may change
+    // there, which the core reads only to end sample_busy, already low after
+    // the reset, and a start caught before the reset is cleared by the clear
+    // before the trajectory emits. The core starts no field before it sees
+    // this flag.
     always_ff @(posedge sample_clk or negedge sample_rst_n) begin
         if (!sample_rst_n) begin
             sample_alive <= 1'b0;
@@ -318,6 +324,7 @@ module grd_top #(
         .sample_rst_n      (sample_rst_n),
         .deflect_rst_n     (deflect_rst_n),
         .generator_clear   (sample_clear),
+        .write_allowed     (sample_alive),
         .sample_data       (sample_data),
         .sample_valid      (sample_valid),
         .deflect_x         (deflect_x),
