@@ -614,7 +614,11 @@ Reset
 needed. Each domain is released by a two-stage synchronizer on its own clock,
 so a domain leaves reset on the second rising edge of its clock after the
 release reaches it, and the sample and pixel domains only while their clocks
-run. The release must reach every first stage within 10 ns of the port.
+run. STATUS[5] and the start condition see the pixel domain out of reset after
+its third ``pixel_clk`` edge, and STATUS[4] sees the sample domain ready after
+its third ``sample_clk`` edge after ``rst_n`` and its fourth after
+SOFT_RESET.SAMPLE is cleared. The release must reach every first stage within
+10 ns of the port.
 
 .. list-table::
    :header-rows: 1

@@ -35,7 +35,9 @@ Top-level ports
      - 1
      - ``core_clk``
      - north
-     - high in each core cycle that ends on a rising edge of ``ctrl_clk``
+     - high in each core cycle that ends on a rising edge of ``ctrl_clk``, and
+       high from ``rst_n`` until the first rising edge of ``ctrl_clk``, on the
+       third core edge after ``rst_n`` rises
    * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
      - in, out, in
      -
@@ -176,15 +178,17 @@ one cycle and answers on ``axi_rvalid`` until ``axi_rready``.
 - ``axi_wstrb`` selects the bytes written; unselected bytes keep their value.
 - A write or read of an address that is not in the map returns SLVERR (read
   data zero) and changes nothing.
+- A write to a read-only register returns OKAY and changes nothing.
 - While the control domain is in reset, every ready and valid output is low.
 
 Registers
 =========
 
-Addresses are byte addresses of 32-bit words. Bits not listed read as zero and
-ignore writes. Each kernel table has ``KERNEL_PHASES`` words, 8 in this design,
-so KERNEL_X ends at 0x41C and KERNEL_Y at 0x51C. The words from 0x420 to 0x4FC
-and from 0x520 to 0x5FC are not in the map.
+Addresses are byte addresses of 32-bit words, and bits [1:0] of the address
+are ignored. Bits not listed read as zero and ignore writes. Each kernel table
+has ``KERNEL_PHASES`` words, 8 in this design, so KERNEL_X ends at 0x41C and
+KERNEL_Y at 0x51C. The words from 0x420 to 0x4FC and from 0x520 to 0x5FC are
+not in the map.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +221,9 @@ and from 0x520 to 0x5FC are not in the map.
      - 0
      - of the last finished field: [3:0] valid lanes, [4] aborted,
        [5] a weight sum saturated, [11:8] a value sum saturated, by lane,
-       [31:16] count of finished fields, modulo 65,536
+       [31:16] count of finished fields, modulo 65,536. An aborted field
+       shows no valid lane and the saturation of its sums before the abort.
+       A lane that left the field shows neither.
    * - 0x010
      - PART_ENABLE
      - RW
@@ -302,7 +308,8 @@ Requests that meet
      - the write is taken first and the read returns the new value
    * - kernel table write during a field
      - refused with SLVERR, table unchanged; allowed again once the field's end
-       entry has left the kernel unit
+       entry has left the kernel unit or, after a sample reset has aborted the
+       field, once the kernel unit has finished the entries it held
    * - trajectory, STEP_COUNT, PAIR_DELAY or SLEW_LIMIT written during a field
      - stored at once, used from the next field start
    * - START written during a field, a drain or a flyback
@@ -339,7 +346,10 @@ Reset of one domain
        the core is aborted. ``sample_valid`` is ignored while in reset.
    * - pixel soft reset
      - the pixel FIFO (both sides), the credits and the pixel port are reset;
-       ``pix_valid`` is low. A running field is aborted.
+       ``pix_valid`` is low. A field is aborted unless its last pixel has
+       already entered the pixel FIFO. After that it stays recorded as
+       finished, and the reset loses the beats still in the FIFO and the port,
+       ``pix_last`` among them.
    * - partition soft reset
      - the partition is reset and its lane leaves the current field. On
        release it clears its banks and raises ``part_ready``, and joins at the

@@ -128,8 +128,9 @@ target. SOFT_RESET.SAMPLE therefore clears the generator, the position delay
 and the field handshake synchronously, through a synchronizer whose first
 stage holds the request while ``sample_clk`` is stopped. The clear lasts while
 the bit is set and ends three ``sample_clk`` edges after it is cleared. The
-sample domain reports itself ready only once both its reset and this clear
-have ended.
+sample domain reports itself ready on the edge after both its reset and this
+clear have ended, and the sample FIFO takes no write before that edge, since
+the reset releases the FIFO's write side two edges before the clear acts.
 
 The partition reset pin is driven by a request register in the top, placed next
 to the partition's pins, and reaches only the partition's reset synchronizer.
@@ -215,9 +216,9 @@ radius in codes by K. m is limited to 19,897, which keeps the result within
      - cos part of CORDIC(m = AMPLITUDE.X, a = A(n)[23:8])
      - sin part of CORDIC(m = AMPLITUDE.Y, a = B(n)[23:8])
 
-In spiral mode B is the radius in codes with 8 fraction bits, so a negative
-B_STEP gives an inward spiral. The target is the centre plus the offset,
-saturated to the code range::
+In spiral mode B is the radius in CORDIC units with 8 fraction bits, so a
+negative B_STEP gives an inward spiral. The target is the centre plus the
+offset, saturated to the code range::
 
     Tx(n) = min(max(CENTER.X + X(n), 0), 65535)
     Ty(n) = min(max(CENTER.Y + Y(n), 0), 65535)
@@ -422,7 +423,8 @@ Each taking partition clears its value sum V through its bank, and computes::
     pixel = min((V * R + 2^(s-1)) >> s, 65535)
 
 A single sample s at weight w gives V = floor(s w / 4096) and W = w, so the
-pixel comes back within one code of s.
+pixel comes back within one code of s for w of at least 4,096, and within
+4,096 / w + 2 codes below that.
 
 The four lanes form one 64-bit beat, lane c at bits 16c + 15 to 16c. A lane
 that is not valid for the field carries zero. The beat goes into the 32-entry
@@ -517,6 +519,8 @@ write side together. The digitizer is expected to keep ``sample_clk`` running
 through a field's lead-in, steps, pairing tail and flyback, but a stop in the
 middle delays the field without changing its result. Stopping ``pixel_clk``
 stalls the drain through its credits, and the next field waits for the drain.
+The block has no request for ``pixel_clk``, so the link or software must run it
+while STATUS[2] shows a drain.
 
 Physical plan
 =============
