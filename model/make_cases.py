@@ -97,9 +97,11 @@ def blank_last_pairing(cfg, start):
 
 def plan_workload():
     phase1 = spiral(400, 0, 29600, 10, slew_limit=3000, center=(0x8000, 0x7C00))
+    # kernel unit rate: a sample clock faster than the kernel unit, from and back to phase1's first code
+    short, long = (spiral(steps, 0, 2400, 1, center=(0x8000, 0x7C00), sample_period_ns=30) for steps in (4, 12))
     phase2 = lissajous(0xAAA, 26000, 22000, turns(1 / 37.31), turns(1 / 29.17), slew_limit=0,
                        center=(0x7E00, 0x8300), a_start=turns(0.1), sample_period_ns=40)
-    return [(phase1, AFTER_RESET), (phase2, AFTER_PREVIOUS)]
+    return [(phase1, AFTER_RESET), (short, AFTER_PREVIOUS), (long, AFTER_PREVIOUS), (phase2, AFTER_PREVIOUS)]
 
 
 def plan_stop_restart():
@@ -123,8 +125,15 @@ def plan_reset_sample():
                   kernel_x=WIDE, kernel_y=BSPLINE)
     # started while the sample clock is stopped in reset, from the beam's last code
     g = spiral(280, 800, 26000, 5, slew_limit=1900, center=(0x8200, 0x7E00), kernel_x=GAUSS, kernel_y=WIDE)
+    # reset with the end entry due, sample_clk stopped or paused; each is followed by a full field
+    h = spiral(260, 600, 25000, 4, slew_limit=2400, pair_delay=2, center=(0x7F00, 0x8100))
+    j = lissajous(260, 21000, 19000, turns(1 / 10.3), turns(1 / 14.1), slew_limit=2000, kernel_x=BSPLINE,
+                  kernel_y=WIDE)
+    k = spiral(240, 27000, 1500, 5, slew_limit=1600, pair_delay=14, kernel_x=WIDE, kernel_y=GAUSS)
+    m = lissajous(240, 19000, 25000, turns(1 / 12.9), turns(1 / 8.3), slew_limit=0, pair_delay=9,
+                  center=(0x8300, 0x7D00), kernel_x=GAUSS, kernel_y=BSPLINE)
     return [(a, AFTER_RESET), (a, UNKNOWN), (c, AFTER_PREVIOUS), (a, UNKNOWN), (e, AFTER_PREVIOUS), (a, AFTER_PREVIOUS),
-            (g, AFTER_PREVIOUS)]
+            (g, AFTER_PREVIOUS), (h, AFTER_PREVIOUS), (j, UNKNOWN), (k, AFTER_PREVIOUS), (m, UNKNOWN)]
 
 
 def plan_reset_pixel():

@@ -14,6 +14,7 @@ cases:
 	python3 model/make_cases.py
 
 $(BENCH_DIR)/obj/Vgrd_top_tb: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(BENCH_CELLS)
+	@mkdir -p $(BENCH_DIR)/obj
 	verilator --binary --timing -j 4 -Wno-fatal --output-groups 4 --output-split-cfuncs 1000 \
 	  --top-module grd_top_tb -Mdir $(BENCH_DIR)/obj $(BENCH_CELLS) rtl/*.sv tb/*.sv
 

@@ -34,6 +34,7 @@ module grd_top_tb;
 
   // record words
   localparam int W_STEPS = 1;
+  localparam int W_PAIR_DELAY = 2;
   localparam int W_SLEW = 3;
   localparam int W_VALID_MODE = 10;
   localparam int W_BLANK = 11;
@@ -46,6 +47,7 @@ module grd_top_tb;
   localparam int W_START_KNOWN = 18;
   localparam int W_SATURATION = 19;
   localparam int W_SAMPLE_PERIOD = 21;
+  localparam int W_ENTRIES = 22;
   localparam int W_KERNEL_PHASES = 23;
   localparam int W_KERNEL_X = 32;
   localparam int W_KERNEL_Y = W_KERNEL_X + KERNEL_PHASES;
@@ -212,6 +214,12 @@ module grd_top_tb;
     end
   end
 
+  int sample_edges = 0;
+
+  always @(posedge sample_clk) begin
+    sample_edges++;
+  end
+
   // expected results from model/make_cases.py
   logic [31:0] records [0:MAX_RECORDS*RECORD_WORDS-1];
   logic [31:0] codes [0:MAX_CODES-1];
@@ -270,7 +278,7 @@ module grd_top_tb;
   logic [15:0] port_y = 16'h8000;
   realtime   run_start_time = 0;
   realtime   first_step_time = 0;
-  realtime   last_step_time = 0;
+  int        first_step_edge = 0;
 
   function automatic int magnitude(input int value);
     return value < 0 ? -value : value;
@@ -367,9 +375,7 @@ module grd_top_tb;
         end
         if (run_after_lead == 0) begin
           first_step_time = $realtime;
-        end
-        if (run_after_lead == steps - 1) begin
-          last_step_time = $realtime;
+          first_step_edge = sample_edges;
         end
         run_after_lead++;
       end
@@ -874,6 +880,35 @@ module grd_top_tb;
     reset_acted = 1'b1;
   endtask
 
+  // kernel unit rate
+  // pixel_clk restarts at the core period with its rising edges on falling edges of core_clk, so
+  // that a beat crosses from the core in the same number of cycles whatever cycle it leaves in
+  task automatic lock_pixel_clock();
+    pixel_run = 1'b0;
+    #(4.0 * pixel_half);
+    @(posedge core_clk);
+    pixel_half = core_period / 2.0;
+    pixel_run = 1'b1;
+  endtask
+
+  // The two fields differ in their number of entries and run the sample clock faster than the
+  // kernel unit takes entries, so that once its stages are full the kernel unit finds the next
+  // entry waiting in the FIFO. The longer field's extra entries then delay its first beat by the
+  // kernel unit's own cycles, and the result is their mean per entry.
+  task automatic measure_kernel_rate(input int short_index, input int long_index, output real cycles);
+    realtime latency [2];
+    real pixel_before;
+    pixel_before = pixel_half;
+    lock_pixel_clock();
+    run_field(short_index, 200000.0);
+    latency[0] = first_beat_time - first_step_time;
+    run_field(long_index, 200000.0);
+    latency[1] = first_beat_time - first_step_time;
+    pixel_half = pixel_before;
+    cycles = (latency[1] - latency[0]) / core_period
+             / real'(rec(long_index, W_ENTRIES) - rec(short_index, W_ENTRIES));
+  endtask
+
   // tests
   task automatic test_workload();
     logic [31:0] status;
@@ -888,13 +923,18 @@ module grd_top_tb;
     $display("FIGURE field_drain_us %0.3f", (last_beat_time - first_beat_time) / 1000.0);
     $display("FIGURE power_end_ns %0d", longint'($realtime));
 
-    program_field(1);
-    start_field(1);
-    open_beats(1);
+    // The power run keeps its one sample period and leaves out the rate fields, which start and
+    // end on the code where field 3 starts.
+    if (!$test$plusargs("sample_ns=")) begin
+      measure_kernel_rate(1, 2, cycles);
+      $display("FIGURE core_cycles_per_sample %0.3f", cycles);
+    end
+
+    program_field(3);
+    start_field(3);
+    open_beats(3);
     wait_field(status, 200000.0);
-    check_field(1, status, all_valid);
-    cycles = (last_step_time - first_step_time) / core_period / real'(rec(1, W_STEPS) - 1);
-    $display("FIGURE core_cycles_per_sample %0.3f", cycles);
+    check_field(3, status, all_valid);
     sample_half = 25.0;
   endtask
 
@@ -1097,12 +1137,7 @@ module grd_top_tb;
 
   // Stops sample_clk in its low phase, then sets and clears the sample soft reset, which
   // cannot be released until the clock runs again.
-  int sample_edges = 0;
   int edges_at_stop = 0;
-
-  always @(posedge sample_clk) begin
-    sample_edges++;
-  end
 
   task automatic sample_reset_clock_stopped();
     @(negedge sample_clk);
@@ -1125,6 +1160,45 @@ module grd_top_tb;
     if (sample_edges != edges_at_stop) begin
       fail($sformatf("sample_clk gave %0d edges while stopped", sample_edges - edges_at_stop));
     end
+  endtask
+
+  // Stops sample_clk low after edge E - 3, where E = k_last + D + 2 is the edge of the field's end
+  // entry. A step emitted at edge k strobes the port after edge k + 4.
+  task automatic stop_sample_clock_before_end(input int index);
+    int stop_edge;
+    wait_steps(1, 100000.0);
+    cut_allowed = 1'b1;
+    stop_edge = first_step_edge + int'(rec(index, W_STEPS)) + int'(rec(index, W_PAIR_DELAY)) - 6;
+    wait (sample_edges == stop_edge);
+    sample_run = 1'b0;
+    @(negedge sample_clk);
+    edges_at_stop = sample_edges;
+  endtask
+
+  task automatic expect_sample_clock_held(input string when);
+    if (sample_edges != edges_at_stop) begin
+      fail($sformatf("sample_clk gave %0d edges %s", sample_edges - edges_at_stop, when));
+    end
+  endtask
+
+  // The drain starts only after the end entry, which follows the last step, so a beat before the
+  // last step shows an end entry that the field did not write.
+  task automatic run_field_after_reset(input int index);
+    logic [31:0] status;
+    realtime deadline;
+    program_field(index);
+    start_field(index);
+    open_beats(index);
+    deadline = $realtime + 100000.0;
+    while (!(in_run && !leading && run_after_lead >= int'(rec(index, W_STEPS))) && beat_count == 0
+           && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    if (beat_count != 0) begin
+      fail($sformatf("field record %0d: %0d beats before its last step", index, beat_count));
+    end
+    wait_field(status, 200000.0);
+    check_field(index, status, all_valid);
   endtask
 
   task automatic test_reset_sample();
@@ -1189,6 +1263,33 @@ module grd_top_tb;
     sample_run = 1'b1;
     wait_field(status, 200000.0);
     check_field(6, status, all_valid);
+    wait_idle_status(4'hF);
+
+    // end entry due, sample_clk stopped through the sample reset
+    program_field(7);
+    start_field(7);
+    stop_sample_clock_before_end(7);
+    write_reg(REG_SOFT_RESET, 32'h10);
+    repeat (100) @(posedge core_clk);
+    write_reg(REG_SOFT_RESET, 32'h0);
+    repeat (100) @(posedge core_clk);
+    wait_field_status(status, 200000.0);
+    check_aborted(7, status);
+    expect_sample_clock_held("while stopped");
+    sample_run = 1'b1;
+    run_field_after_reset(8);
+
+    // end entry due, the sample reset within one long low phase of sample_clk
+    program_field(9);
+    start_field(9);
+    stop_sample_clock_before_end(9);
+    write_reg(REG_SOFT_RESET, 32'h10);
+    write_reg(REG_SOFT_RESET, 32'h0);
+    expect_sample_clock_held("during the sample reset");
+    sample_run = 1'b1;
+    wait_field_status(status, 200000.0);
+    check_aborted(9, status);
+    run_field_after_reset(10);
     wait_idle_status(4'hF);
   endtask
 
