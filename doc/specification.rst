@@ -784,10 +784,11 @@ while shifting.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen as it stands at commit 5510d14, the last
-commit that changed ``rtl/``. The first full pass of both levels to GDS and
-through the sign-off command (records partition-3 to top-8) was built from
-it. From the freeze on, a change to ``rtl/`` needs a reason from a report, a
+The RTL of both levels was frozen at commit 5510d14. The first full pass of
+both levels to GDS and through the sign-off command (records partition-3 to
+top-8) was built from it. Commit 732ac35 changed the top's RTL after the
+freeze, for the failing sample soft-reset case of the top-level bench
+(record signoff-7), and the partition's RTL is as frozen. From the freeze on, a change to ``rtl/`` needs a reason from a report, a
 review finding or a failing test, named in its commit message and in the run
 record that follows it, and is run again through the top-level bench, the
 mutants and coverage before either level is built from it.

@@ -147,6 +147,42 @@ foreach net [$block getNets] {
     [$buffer getName] $count [$net getName] $span]
 }
 
+# divider clock
+# In shift mode the divider is a port register of rst_n, whose clock sign-off holds within 1.2 ns
+# of the core port registers' mean. On signoff-7's layout it came 1.210 ns early, while the core
+# and control flops kept 0.081 ns of their 0.8 ns window (slow). A buffer in front of the
+# divider's clock pin alone brings it later. The clock mux input that clocks the control flops in
+# shift mode stays on the feed, so in functional mode only the control tree moves by the same
+# amount. With sg13g2_buf_1 the divider came 1.100 ns early and the window took 0.769 ns
+# (record top-14).
+if {[info exists ::env(ECO_DIVIDER_BUFFER)] && $::env(ECO_DIVIDER_BUFFER) ne ""} {
+  set dividers {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_clock_divider*divider_q$*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend dividers $inst
+    }
+  }
+  set master [[ord::get_db] findMaster $::env(ECO_DIVIDER_BUFFER)]
+  if {[llength $dividers] != 1 || [[[lindex $dividers 0] findITerm CLK] getNet] eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 978 "divider clock: [llength $dividers] divider registers, buffer $::env(ECO_DIVIDER_BUFFER)"
+  }
+  set divider_clock [[lindex $dividers 0] findITerm CLK]
+  set feed [$divider_clock getNet]
+  set buffer [odb::dbInst_create $block $master eco_divider_clock]
+  $buffer setLocation {*}[[$divider_clock getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block eco_divider_clock_net]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $leaf
+  $divider_clock disconnect
+  $divider_clock connect $leaf
+  if {[$feed getWire] ne "NULL"} {
+    odb::dbWire_destroy [$feed getWire]
+  }
+  utl::info FLW 977 "[[$divider_clock getInst] getName]: clock moved from [$feed getName] behind [$buffer getName] ($::env(ECO_DIVIDER_BUFFER))"
+}
+
 # delay cells on setup-critical paths
 # Hold repair before routing put three dlygate4sd3_1 (2.0 ns at the slow corner) in series on a
 # weight bank adder's path, which top-7 then missed by 0.174 ns in setup. A delay cell whose worst
