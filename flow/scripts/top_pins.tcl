@@ -44,18 +44,24 @@ set middle [um [expr {([$die xMin] + [$die xMax]) / 2}]]
 set clock_x [expr {round($middle / 3.36) * 3.36}]
 place_pin -pin_name core_clk -layer Metal2 -location [list $clock_x [um [$die yMax]]] \
   -pin_size {0.3 1.0} -force_to_die_boundary
+exclude_io_pin_region -region top:[expr {$clock_x - 1}]-[expr {$clock_x + 1}]
 set_io_pin_constraint -pin_names [ports rst_n ctrl_phase axi_*] \
   -region top:[expr {$middle - 130}]-[expr {$middle + 130}]
 
 # west edge, the sample interface in the strip
+# The clock pins are 0.3 um wide, so a signal pin on the next Metal3 track stands 0.17 um from
+# them, under the 0.21 um of Metal3 spacing (two such pins failed DRC in signoff-7). The tracks
+# within 1 um of every clock pin, core_clk's too, are kept free.
 set strip_middle [expr {round(($strip_bottom + $strip_top) / 2 / 3.78) * 3.78}]
 place_pin -pin_name sample_clk -layer Metal3 -location [list 0 $strip_middle] \
   -pin_size {1.0 0.3} -force_to_die_boundary
+exclude_io_pin_region -region left:[expr {$strip_middle - 1}]-[expr {$strip_middle + 1}]
 set_io_pin_constraint -pin_names [ports sample_data* sample_valid] -region left:$strip_bottom-$strip_top
 
 # east edge, the pixel port and the deflection outputs in the strip
 place_pin -pin_name pixel_clk -layer Metal3 -location [list [um [$die xMax]] $strip_middle] \
   -pin_size {1.0 0.3} -force_to_die_boundary
+exclude_io_pin_region -region right:[expr {$strip_middle - 1}]-[expr {$strip_middle + 1}]
 set_io_pin_constraint -pin_names [ports pix_* deflect_*] -region right:$strip_bottom-$strip_top
 
 # south edge
