@@ -331,6 +331,26 @@ from its clock tree and are estimates.
      - 0
      - see record
      - `top-13 <top-13.rst>`_
+   * - signoff-7
+     - 074c745
+     - ``make signoff`` from an empty ``build/`` after the sample FIFO write hold: partition SIGNOFF PASS (figures equal partition-5's), release run passes; top SIGNOFF FAIL, divider port skew in shift 1.210 ns against 1.2 and two Metal3 spacing markers at the clock pins
+     - +0.260
+     - 0
+     - +0.041
+     - 0
+     - 2
+     - 1,105,800
+     - `signoff-7 <signoff-7.rst>`_
+   * - top-14
+     - 432c5e9
+     - development build of the ECO with a buffer at the divider's clock pin, on signoff-7's layout: clocks 28 of 28 (port skew 1.100 ns), every sign-off check up to LVS passes, DRC stopped
+     - +0.262
+     - 0
+     - +0.041
+     - 0
+     - not judged
+     - see record
+     - `top-14 <top-14.rst>`_
 
 Records without a row: `flat-1 <flat-1.rst>`_ and `flat-2 <flat-2.rst>`_
 (flat timing and clock reports across both levels), `scan-1 <scan-1.rst>`_.

@@ -17,43 +17,44 @@ two-port SRAMs in all. It runs at 100 MHz on `core_clk`, with a divided
 
 The specification, the interface description, the integration reference and
 the review table are in `doc/`. The runs behind every figure are in `runs/`.
-The RTL is frozen at commit 5510d14 (specification, RTL freeze). Releases are
-named by commit; release 1.2's notes are below.
+The RTL was frozen at commit 5510d14, and commit 732ac35 changed the top's
+RTL after the freeze for a failing bench case (specification, RTL freeze).
+Releases are named by commit; release 1.2's notes are below.
 
 ## Targets and results
 
-Every figure below comes from signoff-6 (partition-5 and top-12): one `make
-signoff` of commit 9c665be from an empty `build/` (record signoff-6).
+Every figure below comes from signoff-7: one `make signoff` of commit 074c745
+from an empty `build/` (record signoff-7), unless the run column names another.
 
 | target | goal | measured | run | commit |
 |---|---|---|---|---|
-| core cycles per sample (`workload`) | at most 4 | 4 | signoff-6 bench | 9c665be |
-| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | signoff-6 bench | 9c665be |
-| RTL line and branch coverage, top's bench | 90% | 99.6%, 97.8% | signoff-6 | 9c665be |
-| RTL line and branch coverage, partition's bench | 90% | 100%, 100% | signoff-6 | 9c665be |
-| mutants caught, all and control, top's draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivor 6 and mutant 16 proved equal (`make proofs`) | signoff-6 | 9c665be |
-| mutants caught, all and control, partition's draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-6 | 9c665be |
+| core cycles per sample entry taken by the kernel unit with the next entry waiting (`workload`, mean over eight entries) | at most 4 | 4.000 | signoff-7 bench | 074c745 |
+| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | signoff-7 bench | 074c745 |
+| RTL line and branch coverage, top's bench | 90% | 99.6%, 98.9% | signoff-7 | 074c745 |
+| RTL line and branch coverage, partition's bench | 90% | 100%, 100% | signoff-7 | 074c745 |
+| mutants caught, all and control, top's draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivor 6 and mutant 16 proved equal (`make proofs`) | signoff-7 | 074c745 |
+| mutants caught, all and control, partition's draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-7 | 074c745 |
 | placed cells, all levels | about 78,000 (plan) | 152,293 (4 x 21,825 and 64,993 at the top), spare and tie cells included | signoff-6 | 9c665be |
-| spare cells, both levels | every register within about 100 um | 56 groups a partition, 130 at the top; 98 um at most outside the keep-outs | signoff-6 | 9c665be |
-| `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks | signoff-6 | 9c665be |
-| `grd_partition` setup and hold | at least 0 | +0.457 ns, +0.030 ns | signoff-6 | 9c665be |
-| `grd_partition` static IR drop | at most 1.5% | 0.053% | signoff-6 | 9c665be |
-| `grd_top` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` 31 checks | signoff-6 | 9c665be |
-| `grd_top` setup and hold | at least 0 | +0.248 ns, +0.052 ns | signoff-6 | 9c665be |
-| static IR drop of both levels added | at most 3% | 0.536% VDD, 0.176% VSS | signoff-6 | 9c665be |
-| power on the workload, typical corner | report | 208.9 mW (partitions 33.7 mW each, from their own bench) | signoff-6 | 9c665be |
-| flat timing, both levels, both modes, slow and fast | at least 0 | setup +0.354 ns, hold +0.065 ns, recovery +4.956 ns, removal +0.371 ns | signoff-6 | 9c665be |
-| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | 3.265 ns, 0.462 ns | signoff-6 | 9c665be |
-| `core_clk` and `ctrl_clk` flops together, slow | 0.8 ns | **1.268 ns, missed** (0.665 ns fast); in signoff/pending | signoff-6 | 9c665be |
-| `ctrl_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 1.618 ns, 0.313 ns from the divider; 3.758 to 4.071 ns from `core_clk` | signoff-6 | 9c665be |
-| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | 2.354 ns, 0.426 ns | signoff-6 | 9c665be |
-| `pixel_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 0.723 ns, 0.027 ns | signoff-6 | 9c665be |
-| strict antenna deck, both GDS | none over 220 | pass | signoff-6 | 9c665be |
-| one definition of each kit cell in both GDS | every structure once | `GDS-STRUCTURES PASS`, both levels | signoff-6 | 9c665be |
-| scan chains shifted at 25 MHz, final netlists | 8 of 8 | 8 of 8 | signoff-6 | 9c665be |
-| control outputs known after reset (Icarus), final netlists | all | all | signoff-6 | 9c665be |
-| stop-restart on the final netlists, 3 seeds | pass | 3 of 3 | signoff-6 | 9c665be |
-| hand-off set and stand-alone SDCs | checked | `HANDOFF PASS` | signoff-6 | 9c665be |
+| spare cells, both levels | every register within about 100 um | 56 groups a partition, 130 at the top; 98.6 um at most outside the keep-outs | signoff-7 | 074c745 |
+| `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks | signoff-7 | 074c745 |
+| `grd_partition` setup and hold | at least 0 | +0.457 ns, +0.030 ns | signoff-7 | 074c745 |
+| `grd_partition` static IR drop | at most 1.5% | 0.053% | signoff-7 | 074c745 |
+| `grd_top` sign-off, both modes | SIGNOFF PASS | **SIGNOFF FAIL**, 28 of 30 checks: divider port skew in shift 1.210 ns against 1.2, two Metal3 spacing markers at the clock pins; in signoff/pending | signoff-7 | 074c745 |
+| `grd_top` setup and hold | at least 0 | +0.260 ns, +0.041 ns | signoff-7 | 074c745 |
+| static IR drop of both levels added | at most 3% | 0.491% VDD, 0.245% VSS | signoff-7 | 074c745 |
+| power on the workload, typical corner | report | 211.2 mW (partitions 33.7 mW each, from their own bench) | signoff-7 | 074c745 |
+| flat timing, both levels, both modes, slow and fast | at least 0 | setup +0.325 ns, hold +0.036 ns, recovery +3.622 ns, removal +0.339 ns | signoff-7 | 074c745 |
+| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | 3.400 ns, 0.719 ns | signoff-7 | 074c745 |
+| `core_clk` and `ctrl_clk` flops together, slow | 0.8 ns | 0.719 ns (0.453 ns fast) | signoff-7 | 074c745 |
+| `ctrl_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 1.090 ns, 0.154 ns from the clock mux; 3.319 to 3.473 ns from `core_clk` | signoff-7 | 074c745 |
+| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | 2.530 ns, 0.494 ns | signoff-7 | 074c745 |
+| `pixel_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 0.839 ns, 0.044 ns | signoff-7 | 074c745 |
+| strict antenna deck, both GDS | none over 220 | pass, 2 gates between 200 and 220 | signoff-7 | 074c745 |
+| one definition of each kit cell in both GDS | every structure once | `GDS-STRUCTURES PASS`, both levels | signoff-7 | 074c745 |
+| scan chains shifted at 25 MHz, final netlists | 8 of 8 | 8 of 8 | signoff-7 | 074c745 |
+| control outputs known after reset (Icarus), final netlists | all | all | signoff-7 | 074c745 |
+| stop-restart on the final netlists, 3 seeds | pass | 3 of 3 | signoff-7 | 074c745 |
+| hand-off set and stand-alone SDCs | checked | `HANDOFF FAIL`, only because the top's sign-off run says FAIL | signoff-7 | 074c745 |
 
 The planned size did not hold. The partitions alone place 87,300 cells, so
 `KERNEL_PHASES` is set to 8, the value that comes nearest, and the
@@ -61,23 +62,40 @@ specification's size section gives the corrected plan.
 
 ## Status
 
-The design is not signed off. One `make signoff` of commit 9c665be from a clean clone with an empty `build/` gave `SIGNOFF PASS` for `grd_partition` (29 checks) and `grd_top` (30 checks), and `signoff run --release` passed on both levels (30 and 31 checks), but the clock report fails: the core and control flops together span 1.268 ns at the slow corner against 0.8 (signoff/pending). Every other project script passed (run signoff-6).
+The design is not signed off. Release 1.2 (run signoff-6 of commit 9c665be)
+is still the latest release, and its notes are below.
 
-Since release 1.2, the top's flow (commit 378bce3) feeds the control clock's
-sinks through eight taps from a clock mux moved to the middle of their span,
-instead of the builder's H-tree over all of them (specification, Clock
-budgets). On a development build of the top on signoff-6's partition and
-placement (record top-13, build 6) the clock report passes at both corners,
-the core and control window 0.778 ns against 0.8 at the slow corner and
-0.374 ns at the fast, with flat timing passing in both modes. Its `signoff run` of the top passed
-every check up to IR drop, timing, clocks and port skew among them, and LVS
-passed in a run of its own once the partition's sign-off results stood beside
-it; its DRC had not finished when this was written.
-No clean `make signoff` has run on that flow, so the item stays in
-signoff/pending. Five earlier builds are in the same record: four held the
-control registers together in placement, and global routing did not converge
-or the placer diverged; the fifth, taps without moving the mux, missed the
-window by 0.042 ns.
+Commit 732ac35 changed the top's RTL after the freeze. A sample soft reset
+with `sample_clk` stopped near the end of a field let the aborted field's end
+entry into the emptied sample FIFO, and the next field was gridded wrong while
+FIELD_STATUS reported it valid. The sample FIFO now takes no write until the
+sample domain reports itself ready (specification, Reset), and the top-level
+bench's `reset_sample` run covers the case, with the clock stopped and with
+the reset inside one long low phase. The partition's RTL is as frozen.
+
+One `make signoff` of commit 074c745 from an empty `build/` (run signoff-7)
+gave `SIGNOFF PASS` for `grd_partition` (29 checks, and 30 with `--release`)
+and `SIGNOFF FAIL` for `grd_top` with two items open (signoff/pending). The
+clock divider's port skew in shift mode at the slow corner is 1.210 ns
+against 1.2, and DRC finds two Metal3 spacing markers of 0.17 um against 0.21
+between each of the 0.3 um clock pins `sample_clk` and `pixel_clk` and a
+signal pin on the next track. Every other check of the top passed. Every project script passed, the clock report among them
+(core and control flops together 0.719 ns against 0.8 at the slow corner),
+except the hand-off check, which fails because the top's sign-off run failed.
+
+Both items have a fix on main that no clean `make signoff` has run yet:
+
+- The top's ECO (commit 432c5e9) puts a buffer in front of the divider's
+  clock pin alone. On a development build of that ECO on signoff-7's layout
+  (record top-14) the clocks check passes with 1.100 ns of port skew, setup
+  and hold read +0.262 and +0.041 ns, the clock report gives 0.769 ns for the
+  core and control flops together against 0.8, and every check of the sign-off
+  command up to LVS passed. Its DRC was stopped and not judged.
+- The top's pin script (commit 3329ec1) keeps the tracks within 1 um of
+  each clock pin free. Pin placement on signoff-7's floorplan then leaves at
+  least 0.64 um between any two pins on a layer, and 1.01 um at the clock
+  pins, and the top's placement and its early sign-off check pass on a
+  development build. The top must be routed again for it.
 
 Closed since release 1.1:
 
@@ -148,10 +166,19 @@ Known weaknesses, none of them a failed check:
   (integration reference, Timing views). The fast views pair standard cells
   at -40 C with the SRAM's only fast model at -55 C and are marked as
   estimates.
-- The divider's port skew in `shift` and the core and control window
-  (missed in release 1.2, 0.022 ns of margin on top-13's build 6) leave
-  little margin, and each stage of the divider feed moves both by about
+- The divider's port skew in `shift` and the core and control window leave
+  little margin: on top-14's development build 0.100 ns and 0.031 ns at the
+  slow corner, and each stage of the divider feed moves both by about
   0.10 ns.
+- `core_cycles_per_sample` comes from two short workload fields whose
+  `sample_clk` (30 ns) and `pixel_clk` (10 ns) run outside their signed-off
+  periods, which holds only because the bench runs without delays. It reads
+  at least 3.000 whatever the kernel unit does below that, which cannot hide
+  a miss of its goal. A kernel unit slowed by one cycle an entry read 5.000.
+- The `reset_sample` cases that stop `sample_clk` after edge E - 3 find that
+  edge from the deflection port, taking four edges from emission to the port.
+  No check at the ports confirms that the stop fell on E - 3, so a change of
+  the deflection pipeline's depth would move the case without failing it.
 
 ## Release 1.2
 
@@ -247,8 +274,8 @@ through placement with the project's floorplan and placed checks (spare cells
 included) and the cases each must reject; the top through placement, whose
 report holds its spare count; `signoff run --early` on both levels; and the
 scan shift and four-state simulations of the placed netlists. `.ci/run` on
-a clean clone of commit 378bce3 with an empty `HOME` passed 19 of 19 steps in
-1,895 s, beside a sign-off run of the top on the same machine.
+a clean clone of commit 074c745 with an empty `HOME` passed 19 of 19 steps in
+3,329 s, beside the top's flow of signoff-7 on the same machine.
 
 `make signoff` builds the partition (synthesis to GDS, then an ECO on the
 routed layout and the hand-off views, one corner a session) and the top on
