@@ -79,9 +79,10 @@ and `SIGNOFF FAIL` for `grd_top` with two items open (signoff/pending). The
 clock divider's port skew in shift mode at the slow corner is 1.210 ns
 against 1.2, and DRC finds two Metal3 spacing markers of 0.17 um against 0.21
 between each of the 0.3 um clock pins `sample_clk` and `pixel_clk` and a
-signal pin on the next track. Every other check of the top passed. Every project script passed, the clock report among them
-(core and control flops together 0.719 ns against 0.8 at the slow corner),
-except the hand-off check, which fails because the top's sign-off run failed.
+signal pin on the next track. Every other check of the top passed. Every
+project script passed but the hand-off check, which fails because the top's
+sign-off run failed. The clock report passed, with the core and control flops
+together at 0.719 ns against 0.8 at the slow corner.
 
 Both items have a fix on main that no clean `make signoff` has run yet:
 
@@ -97,7 +98,7 @@ Both items have a fix on main that no clean `make signoff` has run yet:
   pins, and the top's placement and its early sign-off check pass on a
   development build. The top must be routed again for it.
 
-Closed since release 1.1:
+Closed in release 1.2, since release 1.1:
 
 - Both levels carry spare cells in their base layers, 56 groups in each
   partition and 130 at the top, for metal-only fixes (specification, Spare
@@ -118,8 +119,8 @@ Closed since release 1.1:
 
 Known weaknesses, none of them a failed check:
 
-- Hold has 0.030 ns inside the partitions at their sign-off and 0.065 ns in
-  flat timing at the fast corner (signoff-6).
+- Hold has 0.030 ns inside the partitions at their sign-off and 0.036 ns in
+  flat timing at the fast corner (signoff-7).
 - The top is built on the partition's views from before its ECO, which differ
   from the hand-off views by a few picoseconds.
 - DRC of both levels leaves the SRAMs as black boxes and does not check
