@@ -669,8 +669,8 @@ weight banks, bit 4 the sample domain, bit 5 the pixel domain and bits 11 to
 A soft reset acts on its own domain while its bit is set. A sample reset
 lets the codes in the deflection pipeline reach the ports and leaves the beam
 at the clamp's last code, and it aborts a field whose end has not reached the
-core. A pixel reset holds ``pix_valid`` low and aborts a running field. A partition reset
-takes that lane out of the current field, and the partition joins the next
+core. A pixel reset holds ``pix_valid`` low and aborts a field whose last pixel
+has not yet entered the pixel FIFO. A partition reset takes that lane out of the current field, and the partition joins the next
 start once its banks are clear. The core and control domains have no reset of
 their own. No port accepts a transfer while the logic behind it is in reset:
 the AXI readies are low, ``sample_valid`` is ignored and ``pix_valid`` is low.

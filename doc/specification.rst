@@ -334,7 +334,8 @@ axis. ``KERNEL_PHASES`` is a parameter of ``grd_top`` (8 to 24) and is 8. Each
 phase then covers 128 codes of the fraction, an eighth of a pixel, and each
 table holds 8 words or 256 bits, 512 bits for the two.
 Kernel table writes are refused with SLVERR while a field is active, from the
-start until its end entry has left the kernel unit.
+start until its end entry has left the kernel unit or, after a sample reset has
+aborted the field, until the kernel unit has finished the entries it held.
 
 The weights, addresses, enables and each channel's sample are sent to every
 partition from registers at that partition's edge. A partition that is not
@@ -508,8 +509,9 @@ runs normally.
 A reset of the pixel domain during acquisition aborts the field too. The core
 then keeps reading sample entries and discards them without accumulating, until
 the end entry arrives or the sample domain is reset, and only then runs the
-clearing drain. A pixel reset during the drain aborts the field, and the drain
-finishes with its output discarded. An aborted field sends no further beats.
+clearing drain. A pixel reset during the drain, before its last pixel has
+entered the pixel FIFO, aborts the field, and the drain finishes with its output
+discarded. An aborted field sends no further beats.
 
 Stop and restart
 ----------------
