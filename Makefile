@@ -47,11 +47,12 @@ placed-netlists:
 
 # sign-off of both levels from the committed files
 # Every level is built to GDS and its hand-off views, the sign-off command runs whole on each, and
-# the project's own scripts run on the final layouts and netlists. The top's sign-off run is the
-# longest step (its DRC decks); beside it run, one after another, the partition's sign-off run and
-# the scripts that read only the layouts and netlists, and beside both the strict antenna deck on
-# one core a level. The IR sum and the hand-off check read both sign-off reports, so they run last.
-# Every step runs; the target fails after the summary if any failed.
+# the project's own scripts run on the final layouts and netlists. The top's sign-off run reads the
+# partition's report, where its LVS check finds the partition clean, so it follows the partition's
+# run (run beside it in signoff-8, LVS gave ERROR). Beside both run, one after another, the scripts that read only the
+# layouts and netlists, and beside those the strict antenna deck on one core a level. The IR sum
+# and the hand-off check read both sign-off reports, so they run last. Every step runs; the target
+# fails after the summary if any failed.
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_FLAGS ?= --record
 FINAL_TOP_NETLIST = $(BUILD)/grd_top/results/ihp-sg13g2/grd_top/eco/6_final.v
@@ -66,7 +67,6 @@ signoff: partition-views-eco top-views
 	( $(MAKE) -j2 antenna-strict >$(SIGNOFF_DIR)/antenna_strict.log 2>&1; result=$$?; \
 	  echo "$$(($$(date +%s) - antenna_start))" >$(SIGNOFF_DIR)/antenna_strict.seconds; exit $$result ) & antenna=$$!; \
 	( status=0; \
-	  step signoff_partition $(SIGNOFF) run signoff/grd_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/grd_partition; \
 	  step flat_timing $(MAKE) flat-timing; \
 	  step clock_report $(MAKE) clock-report; \
 	  step scan_shift $(MAKE) scan-shift TOP_NETLIST=$(FINAL_TOP_NETLIST) PARTITION_NETLIST=$(FINAL_PARTITION_NETLIST) \
@@ -76,6 +76,7 @@ signoff: partition-views-eco top-views
 	  step stop_restart $(MAKE) stop-restart-final; \
 	  step gds_structures $(MAKE) gds-structures; \
 	  exit $$status ) & beside=$$!; \
+	step signoff_partition $(SIGNOFF) run signoff/grd_partition.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/grd_partition; \
 	step signoff_top $(SIGNOFF) run signoff/grd_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/grd_top; \
 	wait $$beside || status=1; \
 	step ir_sum python3 scripts/ir_sum.py $(SIGNOFF_DIR)/grd_top/report.json $(SIGNOFF_DIR)/grd_partition/report.json; \
