@@ -93,9 +93,10 @@ top-finish: top-route
 
 # ECO on the routed top, in a flow variant of its own, on the sign-off command's extraction of the
 # routed layout: setup is sized in place, overloaded drivers are swapped for larger ones, hold
-# endpoints short of the margin get a delay cell, SRAM pins over their slew or load limits a
-# buffer, the divider's clock pin a buffer of its own (ECO_DIVIDER_BUFFER, for its port skew in
-# shift mode), and only the nets of touched cells are rerouted. Its result is the top's final layout.
+# endpoints short of the margin get a delay cell, SRAM pins and partition outputs over their slew
+# or load limits a buffer, the divider's clock pin buffers of its own (ECO_DIVIDER_BUFFER, for its
+# port skew in shift mode), the named partitions' clock feeds more stages (ECO_PARTITION_CLOCK_DELAY,
+# for the core clock's skew), and only the nets of touched cells are rerouted. Its result is the top's final layout.
 # The setup margin is 0.3 ns: top-10's ECO reached +0.100 ns in its own read, with sizing alone,
 # and sign-off then found -0.055 ns on the rerouted nets (record top-10).
 TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/grd_top/eco
@@ -110,7 +111,8 @@ top-eco: top-finish
 	       --out $(TOP_WORK)/eco_parasitics && \
 	     $(ORFS_TOP_ECO) run RUN_SCRIPT=$(abspath $(TOP_SCRIPTS)/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco NUM_CORES=8 \
 	       ECO_SPEF_DIR=$(abspath $(TOP_WORK))/eco_parasitics/parasitics ECO_SDC=$(CURDIR)/constraints/grd_top.func.sdc \
-	       ECO_HOLD_MARGIN=0.05 ECO_SLEW_LIMIT=0.54 ECO_LOAD_LIMIT=0.058 ECO_SETUP_MARGIN=0.3 ECO_BRANCH_SPAN=500 ECO_DIVIDER_BUFFER=sg13g2_buf_1 && \
+	       ECO_HOLD_MARGIN=0.05 ECO_SLEW_LIMIT=0.54 ECO_LOAD_LIMIT=0.058 ECO_SETUP_MARGIN=0.3 ECO_BRANCH_SPAN=500 \
+	       ECO_DIVIDER_BUFFER="sg13g2_buf_1 sg13g2_buf_1" ECO_PARTITION_CLOCK_DELAY="u_partition1 u_partition1 u_partition2" && \
 	     $(ORFS_TOP_ECO) do-6_report NUM_CORES=8 && \
 	     $(call top_corner_reports,6_eco,$(TOP_ECO)/6_final.odb,REPORT_SPEF=$(abspath $(TOP_ECO)/6_final.spef))'
 

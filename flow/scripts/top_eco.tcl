@@ -13,7 +13,8 @@
 #   under ECO_HOLD_MARGIN of hold, the smallest that covers the shortfall, if the pin's setup
 #   slack at the slow corner leaves room for it;
 # - puts a buffer in front of each SRAM input whose slew is above ECO_SLEW_LIMIT, and behind each
-#   SRAM output whose load is above ECO_LOAD_LIMIT (pF; the SRAM's limit is 0.064).
+#   SRAM output whose load is above ECO_LOAD_LIMIT (pF; the SRAM's limit is 0.064) and each
+#   partition output whose net breaks the slew or load limits.
 # New cells stand beside the macro edge that holds the pin, or on the endpoint's cell; cells that
 # keep their master and place are locked while the new and resized ones are legalized. Only the
 # nets of new, resized or moved cells are rerouted. With ECO_DRY set, the session only lists what
@@ -59,6 +60,7 @@ report_worst_slack -max
 set max_slew [expr {[info exists ::env(ECO_MAX_SLEW)] ? $::env(ECO_MAX_SLEW) : 2.25}]
 set_max_transition $max_slew [current_design]
 set drivers {}
+set block_outputs {}
 foreach check {-max_slew -max_capacitance} {
   # the body runs inside with_output_to_variable's own scope, so the check is put in by value
   sta::with_output_to_variable report "report_check_types $check -violators"
@@ -77,11 +79,13 @@ foreach check {-max_slew -max_capacitance} {
       set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       if {![[$cell getMaster] isBlock] && $cell ni $drivers} {
         lappend drivers $cell
+      } elseif {[[$cell getMaster] getName] eq "grd_partition" && [get_full_name $driver] ni $block_outputs} {
+        lappend block_outputs [get_full_name $driver]
       }
     }
   }
 }
-utl::info FLW 989 "[llength $drivers] drivers over their electrical limits"
+utl::info FLW 989 "[llength $drivers] drivers and [llength $block_outputs] partition outputs over their electrical limits"
 
 # Every edit needs the incremental router to be listening: without it, swapMaster stops the
 # session, and nets made before it starts get no route (two clock nets of top-7 were left open).
@@ -150,11 +154,12 @@ foreach net [$block getNets] {
 # divider clock
 # In shift mode the divider is a port register of rst_n, whose clock sign-off holds within 1.2 ns
 # of the core port registers' mean. On signoff-7's layout it came 1.210 ns early, while the core
-# and control flops kept 0.081 ns of their 0.8 ns window (slow). A buffer in front of the
-# divider's clock pin alone brings it later. The clock mux input that clocks the control flops in
-# shift mode stays on the feed, so in functional mode only the control tree moves by the same
-# amount. With sg13g2_buf_1 the divider came 1.100 ns early and the window took 0.769 ns
-# (record top-14).
+# and control flops kept 0.081 ns of their 0.8 ns window (slow). Buffers in front of the divider's
+# clock pin alone, one for each cell named in ECO_DIVIDER_BUFFER, bring it later. The clock mux
+# input that clocks the control flops in shift mode stays on the feed, so in functional mode only
+# the control tree moves by the same amount. With one sg13g2_buf_1 the divider came 1.100 ns early
+# and the window took 0.769 ns (record top-14). On signoff-8's layout, whose core port registers
+# average 3.108 ns, one sg13g2_buf_1 left the divider 1.274 ns early (record top-15).
 if {[info exists ::env(ECO_DIVIDER_BUFFER)] && $::env(ECO_DIVIDER_BUFFER) ne ""} {
   set dividers {}
   foreach inst [$block getInsts] {
@@ -162,25 +167,79 @@ if {[info exists ::env(ECO_DIVIDER_BUFFER)] && $::env(ECO_DIVIDER_BUFFER) ne ""}
       lappend dividers $inst
     }
   }
-  set master [[ord::get_db] findMaster $::env(ECO_DIVIDER_BUFFER)]
-  if {[llength $dividers] != 1 || [[[lindex $dividers 0] findITerm CLK] getNet] eq "NULL" || $master eq "NULL"} {
-    utl::error FLW 978 "divider clock: [llength $dividers] divider registers, buffer $::env(ECO_DIVIDER_BUFFER)"
+  if {[llength $dividers] != 1 || [[[lindex $dividers 0] findITerm CLK] getNet] eq "NULL"} {
+    utl::error FLW 978 "divider clock: [llength $dividers] divider registers, buffers $::env(ECO_DIVIDER_BUFFER)"
   }
   set divider_clock [[lindex $dividers 0] findITerm CLK]
-  set feed [$divider_clock getNet]
-  set buffer [odb::dbInst_create $block $master eco_divider_clock]
-  $buffer setLocation {*}[[$divider_clock getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block eco_divider_clock_net]
-  $leaf setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm X] connect $leaf
-  $divider_clock disconnect
-  $divider_clock connect $leaf
-  if {[$feed getWire] ne "NULL"} {
-    odb::dbWire_destroy [$feed getWire]
+  set stage 0
+  foreach name $::env(ECO_DIVIDER_BUFFER) {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} {
+      utl::error FLW 978 "divider clock: no cell $name"
+    }
+    set feed [$divider_clock getNet]
+    set suffix [expr {$stage ? "_$stage" : ""}]
+    set buffer [odb::dbInst_create $block $master eco_divider_clock$suffix]
+    $buffer setLocation {*}[[$divider_clock getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block eco_divider_clock${suffix}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $leaf
+    $divider_clock disconnect
+    $divider_clock connect $leaf
+    if {[$feed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$feed getWire]
+    }
+    utl::info FLW 977 "[[$divider_clock getInst] getName]: clock moved from [$feed getName] behind [$buffer getName] ($name)"
+    incr stage
   }
-  utl::info FLW 977 "[[$divider_clock getInst] getName]: clock moved from [$feed getName] behind [$buffer getName] ($::env(ECO_DIVIDER_BUFFER))"
+}
+
+# partition clock feeds
+# Each partition's clock comes through a feed of five stages from the root, whose last stage, the
+# buffer partition_clock_bufferP (sg13g2_buf_8), drives the partition's clock pin alone. Partition 1
+# lies nearest the core_clk port, and on signoff-8's layout its sinks came 2.809 to 2.987 ns after
+# the port at the slow corner, against 2.924 ns and later for the other partitions and 3.110 to
+# 3.663 ns for the top's own, so the core clock's skew read 0.853 ns against its budget of 0.8.
+# Each time a partition is named in ECO_PARTITION_CLOCK_DELAY, its feed gets one more stage, a copy
+# of its last feed buffer in front of that buffer, which moves all of the partition's sinks later by
+# one buffer's delay (0.114 ns at the slow corner on signoff-8's layout, record top-15). The
+# buffer that drives the clock pin, its net and so the transition at the pin, which the
+# partition's timing views take, stay as they were. This edit comes before the timing lists, so
+# that the hold repair at the partition's inputs sees the later clock.
+if {[info exists ::env(ECO_PARTITION_CLOCK_DELAY)]} {
+  set partition_stages [dict create]
+  foreach partition $::env(ECO_PARTITION_CLOCK_DELAY) {
+    if {![regexp {^u_partition(\d)$} $partition -> index]} {
+      utl::error FLW 979 "partition clock feed: $partition is no partition instance"
+    }
+    set last [$block findInst partition_clock_buffer$index]
+    if {$last eq "NULL" || [$block findInst $partition] eq "NULL"} {
+      utl::error FLW 979 "partition clock feed: $partition or partition_clock_buffer$index not found"
+    }
+    set input [$last findITerm A]
+    set feed [$input getNet]
+    if {$feed eq "NULL" || [$feed getSigType] ne "CLOCK"} {
+      utl::error FLW 979 "partition clock feed: partition_clock_buffer$index has no clock input"
+    }
+    set stage [llength [lsearch -all [dict keys $partition_stages] $index,*]]
+    dict set partition_stages $index,$stage 1
+    set suffix [expr {$stage ? "_$stage" : ""}]
+    set buffer [odb::dbInst_create $block [$last getMaster] eco_partition_clock$index$suffix]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    set stage_net [odb::dbNet_create $block eco_partition_clock$index${suffix}_net]
+    $stage_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $stage_net
+    $input disconnect
+    $input connect $stage_net
+    if {[$feed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$feed getWire]
+    }
+    utl::info FLW 976 "$partition: clock feed one stage longer, [$buffer getName] ([[$last getMaster] getName]) in front of [$last getName]"
+  }
 }
 
 # delay cells on setup-critical paths
@@ -299,6 +358,15 @@ foreach line [split $capacitance_report "\n"] {
     continue
   }
   lappend edits [list [sta::sta_to_db_pin $pin] load sg13g2_buf_4 $name $load $cap_limit {}]
+}
+
+# partition outputs over the slew or load limits
+# A partition output drives the top's net from inside its view, so no driver can be swapped: on
+# signoff-8's layout u_partition1/drain_pixel[7] drove 1.15 mm of wire to a buffer, whose input
+# then read 2.538 ns of slew against 2.507 at sign-off. Such an output gets a buffer beside the
+# partition's edge that takes every load of its net, as an SRAM output over its load limit does.
+foreach name $block_outputs {
+  lappend edits [list [sta::sta_to_db_pin [get_pins $name]] load sg13g2_buf_4 $name partition output {}]
 }
 foreach edit $edits {
   lassign $edit iterm kind master name a b c
