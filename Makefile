@@ -48,11 +48,11 @@ placed-netlists:
 # sign-off of both levels from the committed files
 # Every level is built to GDS and its hand-off views, the sign-off command runs whole on each, and
 # the project's own scripts run on the final layouts and netlists. The top's sign-off run reads the
-# partition's report, where its LVS check finds the partition clean, so it follows the partition's
-# run (run beside it in signoff-8, LVS gave ERROR). Beside both run, one after another, the scripts that read only the
-# layouts and netlists, and beside those the strict antenna deck on one core a level. The IR sum
-# and the hand-off check read both sign-off reports, so they run last. Every step runs; the target
-# fails after the summary if any failed.
+# partition's report (its LVS, levels and power checks take the partition from there), so it
+# follows the partition's run: run beside it in signoff-8, LVS gave ERROR. Beside both run, one
+# after another, the scripts that read only the layouts and netlists, and beside those the strict
+# antenna deck on one core a level. The IR sum and the hand-off check read both sign-off reports,
+# so they run last. Every step runs; the target fails after the summary if any failed.
 SIGNOFF_DIR = $(BUILD)/signoff
 SIGNOFF_FLAGS ?= --record
 FINAL_TOP_NETLIST = $(BUILD)/grd_top/results/ihp-sg13g2/grd_top/eco/6_final.v

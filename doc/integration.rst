@@ -11,7 +11,8 @@ specification and the interface description.
 
 Figures come from the final layouts of release 1.1, partition-4 and top-11,
 made by ``make signoff`` (run signoff-5), and the run is named beside each
-one.
+one. The layouts of release 1.2 and of later runs differ from these, and their
+figures have not yet been read into this document.
 
 Hand-off set
 ============

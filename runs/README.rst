@@ -351,6 +351,26 @@ from its clock tree and are estimates.
      - not judged
      - see record
      - `top-14 <top-14.rst>`_
+   * - signoff-8
+     - de561f3
+     - ``make signoff`` from an empty ``build/`` with the divider buffer and the free tracks at the clock pins: partition SIGNOFF PASS, release run passes; top SIGNOFF FAIL: divider port skew 1.274 ns, slew 2.538 ns at a partition output's loads, LVS and levels from the recipe's order, DRC killed; clock report FAIL (core clock skew 0.853 ns)
+     - +0.095
+     - 0
+     - +0.023
+     - 0
+     - not judged
+     - 1,095,001
+     - `signoff-8 <signoff-8.rst>`_
+   * - top-15
+     - 8735b41
+     - development build of the ECO on signoff-8's layout: partition output buffers, longer clock feeds for partitions 1 and 2, two buffers at the divider; clock report pass (0.644 ns, window 0.702 ns), sign-off parasitics, slack, clocks, electrical and corners pass
+     - +0.095
+     - 0
+     - +0.023
+     - 0
+     - not judged
+     - see record
+     - `top-15 <top-15.rst>`_
 
 Records without a row: `flat-1 <flat-1.rst>`_ and `flat-2 <flat-2.rst>`_
 (flat timing and clock reports across both levels), `scan-1 <scan-1.rst>`_.

@@ -23,37 +23,39 @@ Releases are named by commit; release 1.2's notes are below.
 
 ## Targets and results
 
-Every figure below comes from signoff-7: one `make signoff` of commit 074c745
-from an empty `build/` (record signoff-7), unless the run column names another.
+Figures come from the run that the run column names: signoff-8, one `make
+signoff` of commit de561f3 from an empty `build/`, or signoff-7, the same of
+commit 074c745, where signoff-8's top run gave no figure. Top-15 is a
+development build of the ECO on signoff-8's layout.
 
 | target | goal | measured | run | commit |
 |---|---|---|---|---|
 | core cycles per sample entry taken by the kernel unit with the next entry waiting (`workload`, mean over eight entries) | at most 4 | 4.000 | signoff-7 bench | 074c745 |
 | field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | signoff-7 bench | 074c745 |
 | RTL line and branch coverage, top's bench | 90% | 99.6%, 98.9% | signoff-7 | 074c745 |
-| RTL line and branch coverage, partition's bench | 90% | 100%, 100% | signoff-7 | 074c745 |
+| RTL line and branch coverage, partition's bench | 90% | 100%, 100% | signoff-8 | de561f3 |
 | mutants caught, all and control, top's draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivor 6 and mutant 16 proved equal (`make proofs`) | signoff-7 | 074c745 |
-| mutants caught, all and control, partition's draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-7 | 074c745 |
+| mutants caught, all and control, partition's draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-8 | de561f3 |
 | placed cells, all levels | about 78,000 (plan) | 152,293 (4 x 21,825 and 64,993 at the top), spare and tie cells included | signoff-6 | 9c665be |
 | spare cells, both levels | every register within about 100 um | 56 groups a partition, 130 at the top; 98.6 um at most outside the keep-outs | signoff-7 | 074c745 |
-| `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks | signoff-7 | 074c745 |
-| `grd_partition` setup and hold | at least 0 | +0.457 ns, +0.030 ns | signoff-7 | 074c745 |
-| `grd_partition` static IR drop | at most 1.5% | 0.053% | signoff-7 | 074c745 |
-| `grd_top` sign-off, both modes | SIGNOFF PASS | **SIGNOFF FAIL**, 28 of 30 checks: divider port skew in shift 1.210 ns against 1.2, two Metal3 spacing markers at the clock pins; in signoff/pending | signoff-7 | 074c745 |
-| `grd_top` setup and hold | at least 0 | +0.260 ns, +0.041 ns | signoff-7 | 074c745 |
+| `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks | signoff-8 | de561f3 |
+| `grd_partition` setup and hold | at least 0 | +0.457 ns, +0.030 ns | signoff-8 | de561f3 |
+| `grd_partition` static IR drop | at most 1.5% | 0.053% | signoff-8 | de561f3 |
+| `grd_top` sign-off, both modes | SIGNOFF PASS | **SIGNOFF FAIL**: divider port skew in shift 1.274 ns against 1.2, slew 2.538 ns against 2.507 at one partition output's loads, LVS and levels from the recipe's order, DRC killed; in signoff/pending | signoff-8 | de561f3 |
+| `grd_top` setup and hold | at least 0 | +0.095 ns, +0.023 ns | signoff-8 | de561f3 |
 | static IR drop of both levels added | at most 3% | 0.491% VDD, 0.245% VSS | signoff-7 | 074c745 |
 | power on the workload, typical corner | report | 211.2 mW (partitions 33.7 mW each, from their own bench) | signoff-7 | 074c745 |
-| flat timing, both levels, both modes, slow and fast | at least 0 | setup +0.325 ns, hold +0.036 ns, recovery +3.622 ns, removal +0.339 ns | signoff-7 | 074c745 |
-| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | 3.400 ns, 0.719 ns | signoff-7 | 074c745 |
-| `core_clk` and `ctrl_clk` flops together, slow | 0.8 ns | 0.719 ns (0.453 ns fast) | signoff-7 | 074c745 |
-| `ctrl_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 1.090 ns, 0.154 ns from the clock mux; 3.319 to 3.473 ns from `core_clk` | signoff-7 | 074c745 |
-| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | 2.530 ns, 0.494 ns | signoff-7 | 074c745 |
-| `pixel_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 0.839 ns, 0.044 ns | signoff-7 | 074c745 |
-| strict antenna deck, both GDS | none over 220 | pass, 2 gates between 200 and 220 | signoff-7 | 074c745 |
-| one definition of each kit cell in both GDS | every structure once | `GDS-STRUCTURES PASS`, both levels | signoff-7 | 074c745 |
-| scan chains shifted at 25 MHz, final netlists | 8 of 8 | 8 of 8 | signoff-7 | 074c745 |
-| control outputs known after reset (Icarus), final netlists | all | all | signoff-7 | 074c745 |
-| stop-restart on the final netlists, 3 seeds | pass | 3 of 3 | signoff-7 | 074c745 |
+| flat timing, both levels, both modes, slow and fast | at least 0 | setup +0.157 ns, hold +0.027 ns, recovery +3.851 ns, removal +0.258 ns | signoff-8 | de561f3 |
+| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | 3.641 ns, **0.853 ns**; 0.644 ns on top-15 | signoff-8 | de561f3 |
+| `core_clk` and `ctrl_clk` flops together, slow | 0.8 ns | **0.853 ns** (0.523 ns fast); 0.702 ns on top-15 | signoff-8 | de561f3 |
+| `ctrl_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 1.122 ns, 0.275 ns from the clock mux; 3.346 to 3.621 ns from `core_clk` | signoff-8 | de561f3 |
+| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | 2.210 ns, 0.479 ns | signoff-8 | de561f3 |
+| `pixel_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 0.723 ns, 0.040 ns | signoff-8 | de561f3 |
+| strict antenna deck, both GDS | none over 220 | pass, 2 gates between 200 and 220 | signoff-8 | de561f3 |
+| one definition of each kit cell in both GDS | every structure once | `GDS-STRUCTURES PASS`, both levels | signoff-8 | de561f3 |
+| scan chains shifted at 25 MHz, final netlists | 8 of 8 | 8 of 8 | signoff-8 | de561f3 |
+| control outputs known after reset (Icarus), final netlists | all | all | signoff-8 | de561f3 |
+| stop-restart on the final netlists, 3 seeds | pass | 3 of 3 | signoff-8 | de561f3 |
 | hand-off set and stand-alone SDCs | checked | `HANDOFF FAIL`, only because the top's sign-off run says FAIL | signoff-7 | 074c745 |
 
 The planned size did not hold. The partitions alone place 87,300 cells, so
@@ -65,38 +67,33 @@ specification's size section gives the corrected plan.
 The design is not signed off. Release 1.2 (run signoff-6 of commit 9c665be)
 is still the latest release, and its notes are below.
 
-Commit 732ac35 changed the top's RTL after the freeze. A sample soft reset
-with `sample_clk` stopped near the end of a field let the aborted field's end
-entry into the emptied sample FIFO, and the next field was gridded wrong while
-FIELD_STATUS reported it valid. The sample FIFO now takes no write until the
-sample domain reports itself ready (specification, Reset), and the top-level
-bench's `reset_sample` run covers the case, with the clock stopped and with
-the reset inside one long low phase. The partition's RTL is as frozen.
+Run signoff-8, one `make signoff` of commit de561f3 from an empty `build/`,
+gave `SIGNOFF PASS` for `grd_partition` (29 checks, and 30 with
+`--release`). The top's run did not pass, and signoff/pending lists what it
+missed, each item with a fix on main that no clean `make signoff` has run
+yet:
 
-One `make signoff` of commit 074c745 from an empty `build/` (run signoff-7)
-gave `SIGNOFF PASS` for `grd_partition` (29 checks, and 30 with `--release`)
-and `SIGNOFF FAIL` for `grd_top` with two items open (signoff/pending). The
-clock divider's port skew in shift mode at the slow corner is 1.210 ns
-against 1.2, and DRC finds two Metal3 spacing markers of 0.17 um against 0.21
-between each of the 0.3 um clock pins `sample_clk` and `pixel_clk` and a
-signal pin on the next track. Every other check of the top passed. Every
-project script passed but the hand-off check, which fails because the top's
-sign-off run failed. The clock report passed, with the core and control flops
-together at 0.719 ns against 0.8 at the slow corner.
+- the divider's port skew in shift mode, 1.274 ns against 1.2: the ECO now
+  puts two `sg13g2_buf_1` in front of the divider's clock pin (commit
+  8735b41);
+- the slew at the loads of one partition output, 2.538 ns against 2.507:
+  the ECO now buffers partition outputs over the limits (commit 8735b41);
+- LVS gave ERROR and the levels check failed, because the recipe ran the
+  top's sign-off beside the partition's and the top read the partition's
+  report before it existed; on the same layout afterwards LVS passes, and the
+  recipe runs the top after the partition again (commit 2e3f4e1). For the
+  same cause that run's top power and IR figures leave the partitions out;
+- DRC was not judged: one deck was killed after 8,584 s while development
+  builds shared the machine;
+- the clock report's core clock skew, 0.853 ns against 0.8: the ECO now
+  lengthens the clock feeds of partitions 1 and 2 (commit 8735b41).
 
-Both items have a fix on main that no clean `make signoff` has run yet:
-
-- The top's ECO (commit 432c5e9) puts a buffer in front of the divider's
-  clock pin alone. On a development build of that ECO on signoff-7's layout
-  (record top-14) the clocks check passes with 1.100 ns of port skew, setup
-  and hold read +0.262 and +0.041 ns, the clock report gives 0.769 ns for the
-  core and control flops together against 0.8, and every check of the sign-off
-  command up to LVS passed. Its DRC was stopped and not judged.
-- The top's pin script (commit 3329ec1) keeps the tracks within 1 um of
-  each clock pin free. Pin placement on signoff-7's floorplan then leaves at
-  least 0.64 um between any two pins on a layer, and 1.01 um at the clock
-  pins, and the top's placement and its early sign-off check pass on a
-  development build. The top must be routed again for it.
+On development build top-15, signoff-8's routed layout with the ECO of commit
+8735b41, the clock report passes with 0.644 ns of core clock skew and
+0.702 ns for the core and control flops together at the slow corner, flat
+timing passes, and the sign-off command's parasitics, slack, clocks,
+electrical and corners checks pass, with the divider's port skew at 1.178 ns
+(record top-15). Nothing else ran on it.
 
 Closed in release 1.2, since release 1.1:
 
@@ -119,8 +116,8 @@ Closed in release 1.2, since release 1.1:
 
 Known weaknesses, none of them a failed check:
 
-- Hold has 0.030 ns inside the partitions at their sign-off and 0.036 ns in
-  flat timing at the fast corner (signoff-7).
+- Hold has 0.030 ns inside the partitions at their sign-off and 0.027 ns in
+  flat timing at the fast corner of shift mode (signoff-8).
 - The top is built on the partition's views from before its ECO, which differ
   from the hand-off views by a few picoseconds.
 - DRC of both levels leaves the SRAMs as black boxes and does not check
@@ -168,9 +165,12 @@ Known weaknesses, none of them a failed check:
   at -40 C with the SRAM's only fast model at -55 C and are marked as
   estimates.
 - The divider's port skew in `shift` and the core and control window leave
-  little margin: on top-14's development build 0.100 ns and 0.031 ns at the
-  slow corner, and each stage of the divider feed moves both by about
-  0.10 ns.
+  little margin, and each buffer at the divider moves both by about 0.10 ns
+  at the slow corner: on top-15 the window keeps 0.098 ns.
+- The top's latest core registers sit behind three repeaters that the flow's
+  clock net repair put on long branches of the tree (record top-15). The ECO
+  makes room for them by delaying the earliest partitions' clocks rather
+  than shortening those branches.
 - `core_cycles_per_sample` comes from two short workload fields whose
   `sample_clk` (30 ns) and `pixel_clk` (10 ns) run outside their signed-off
   periods, which holds only because the bench runs without delays. It reads
