@@ -46,6 +46,10 @@ beside the top's sign-off run.
    * - strict antenna deck, beside the sign-off steps
      - ``ANTENNA-STRICT PASS: 2 gates, none over 220``, 2,646 s
 
+``runs/grd_top_routed.png``, ``grd_top_placed.png`` and ``grd_top_spares.png``
+show this run's top layout (``make top-routed-picture``, ``top-picture`` and
+``top-spares-picture`` on its build).
+
 No release was made from this run. Five things went wrong in it.
 
 The recipe. Commit de561f3 ran the top's sign-off run beside the
