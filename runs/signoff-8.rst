@@ -43,6 +43,11 @@ beside the top's sign-off run.
        +3.851 ns, removal +0.258 ns; clock report FAIL (216 s); scan shift 8
        of 8 (202 s); four-state pass (129 s); stop-restart 3 of 3 seeds
        (1,398 s); GDS structures pass (22 s)
+   * - after both sign-off runs
+     - IR sum pass, on the top's drop that left the partitions out; hand-off
+       ``HANDOFF FAIL`` (191 s), because the top's sign-off run failed
+   * - ``make signoff`` in all
+     - 14:49:42 to 17:16:21, 2 h 26 min 39 s, exit status 2
    * - strict antenna deck, beside the sign-off steps
      - ``ANTENNA-STRICT PASS: 2 gates, none over 220``, 2,646 s
 
