@@ -75,9 +75,19 @@ DRC was not judged: one deck ended on a kill signal after 8,584 s::
 
     error run: klayout exited with -9: no output; see .../signoff/grd_top/drc/extra4.log
 
-Development builds (record top-15) ran beside it on the same machine from
-15:39 on, which is the likely cause; it was not traced. So this run does not
-show that signoff-7's two Metal3 markers at the clock pins are gone.
+The cause is the recipe's order too. With no partition report to read, the
+DRC check did not take ``grd_partition`` as a black box, as it did in
+signoff-7 (its note there: ``black boxes, not checked inside: grd_partition
+(passed in build/signoff/grd_partition/report.json)``; in signoff-8 only the
+SRAM is named), and checked the four partitions flat. The back-end deck read
+1,357,518 Activ polygons against signoff-7's 198,346 and took 5,853 s and
+13.0 GB against 484 s and 2.1 GB; the front-end deck had reached 17.4 GB when
+it stopped. The kernel log shows the kill at about 16:33 UTC: ``Out of memory:
+Killed process 16544 (klayout.bin) ... anon-rss:23045576kB``. Development
+builds (record top-15) ran beside it from 15:39 on and took memory too. So
+this run does not show that signoff-7's two Metal3 markers at the clock pins
+are gone. With the order of commit 2e3f4e1 the partition is a black box
+again.
 
 The clocks check missed the divider's port skew in shift mode again, on the
 rows that signoff-7 left in signoff/pending::

@@ -83,8 +83,8 @@ yet:
   report before it existed; on the same layout afterwards LVS passes, and the
   recipe runs the top after the partition again (commit 2e3f4e1). For the
   same cause that run's top power and IR figures leave the partitions out;
-- DRC was not judged: one deck was killed after 8,584 s while development
-  builds shared the machine;
+- DRC was not judged: for the same cause it checked the partitions flat,
+  not as black boxes, and one deck ran out of memory after 8,584 s;
 - the clock report's core clock skew, 0.853 ns against 0.8: the ECO now
   lengthens the clock feeds of partitions 1 and 2 (commit 8735b41).
 
@@ -281,11 +281,13 @@ a clean clone of commit 074c745 with an empty `HOME` passed 19 of 19 steps in
 `make signoff` builds the partition (synthesis to GDS, then an ECO on the
 routed layout and the hand-off views, one corner a session) and the top on
 the partition's views (to GDS, an ECO on the sign-off command's extraction,
-and its views), runs `signoff run` whole on both levels (`SIGNOFF_FLAGS`,
-default `--record`), and then the IR sum, flat timing, clock report, scan
-shift, four-state and stop-restart scripts on the final layouts and netlists,
-the hand-off set and the GDS structures, with the strict antenna deck on both
-GDS beside them. It writes `build/signoff/summary.txt` with each step's
+and its views), and runs `signoff run` whole on the partition and then on the
+top (`SIGNOFF_FLAGS`, default `--record`), since the top's LVS, levels, DRC
+and power checks take the partition from its report. Beside those two runs,
+one after another, run the flat timing, clock report, scan shift, four-state,
+stop-restart and GDS structure scripts on the final layouts and netlists, and
+beside them the strict antenna deck on both GDS. The IR sum and the hand-off
+set, which read both reports, come last. It writes `build/signoff/summary.txt` with each step's
 result and duration, logs the start and duration of every flow stage, and
 fails if any step fails. In signoff-6 it took 3 h 25 min 30 s from its log's time stamps: the partition's
 flow 21 min, the top's 80 min, the partition's sign-off 12 min, the top's 67
