@@ -363,7 +363,7 @@ from its clock tree and are estimates.
      - `signoff-8 <signoff-8.rst>`_
    * - top-15
      - 8735b41
-     - development build of the ECO on signoff-8's layout: partition output buffers, longer clock feeds for partitions 1 and 2, two buffers at the divider; clock report pass (0.644 ns, window 0.702 ns), sign-off parasitics, slack, clocks, electrical and corners pass
+     - development build of the ECO on signoff-8's layout: partition output buffers, longer clock feeds for partitions 1 and 2, two buffers at the divider; clock report pass (0.644 ns, window 0.702 ns), sign-off parasitics, slack, clocks, electrical and corners pass; DRC afterwards finds no marker
      - +0.095
      - 0
      - +0.023

@@ -89,6 +89,18 @@ was the pending row of signoff-7 for that check, under which nothing failed
 any more. The remaining margins are thin: 0.022 ns on the divider and 0.098 ns
 on the window, and each buffer at the divider moves both by about 0.10 ns.
 
-No check beyond these ran on either iteration: DRC, LVS, antenna and the rest
-of the sign-off command, and the project's other scripts, wait for a clean
+Afterwards, from 18:27 to 19:58 UTC on 2026-12-25, the sign-off command ran
+``--only drc -j 4`` on iteration 2's GDS, beside the flows of run signoff-9,
+with the partition's passing report of signoff-8 in the build: every deck
+ran, with the partition and the SRAM as black boxes, in 5,486 s, and found no
+marker. Its only failing item was the pending row of signoff-8 for that
+check, still in that checkout::
+
+    FAIL  drc          3 of 4 items passed, 5486 s
+            fail pending/*: nothing fails under the pending row grd_top:drc: remove the row
+            note: black boxes, not checked inside: grd_partition (passed in build/signoff/grd_partition/report.json)
+
+So signoff-7's two Metal3 markers at the clock pins are gone on this layout.
+No check beyond these ran on either iteration: LVS, antenna and the rest of
+the sign-off command, and the project's other scripts, wait for a clean
 ``make signoff``.
