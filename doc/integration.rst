@@ -9,10 +9,10 @@ in two modes, ``func`` and ``shift``. This document gives what a chip team
 needs to place, connect and time it. The function and the registers are in the
 specification and the interface description.
 
-Figures come from the final layouts of release 1.1, partition-4 and top-11,
-made by ``make signoff`` (run signoff-5), and the run is named beside each
-one. The layouts of release 1.2 and of later runs differ from these, and their
-figures have not yet been read into this document.
+Figures come from the final layouts of run signoff-9, one ``make signoff``
+from an empty ``build/`` of commit 4176422, whose flow files are those of
+commit 8e541ff, unless another run is named beside them. Both levels gave
+SIGNOFF PASS in that run.
 
 Hand-off set
 ============
@@ -69,7 +69,7 @@ folder and on any environment variable read, and compares the arrival at every
 input, the required time at every output and the worst slacks with those of
 the project's SDC on the final database at the slow corner. On the layouts of
 partition-3 and top-8, where the check was written, they agreed to 0.1 ps in
-both modes of both levels; signoff-5 runs it on the release's layouts.
+both modes of both levels; signoff-9 runs it on the layouts of this document.
 
 Pins
 ====
@@ -92,13 +92,13 @@ centres along the edge, measured from the lower left corner.
    * - west
      - Metal3
      - ``sample_clk``, ``sample_data[63:0]``, ``sample_valid``
-     - y 2,025.7 to 2,549.8; ``sample_clk`` at 2,336.0
+     - y 2,013.9 to 2,512.0; ``sample_clk`` at 2,336.0
    * - east
      - Metal3
      - ``pixel_clk``, ``pix_data[63:0]``, ``pix_valid``, ``pix_last``,
        ``pix_ready``, ``deflect_x[15:0]``, ``deflect_y[15:0]``,
        ``deflect_strobe``
-     - y 2,063.5 to 2,571.7; ``pixel_clk`` at 2,336.0
+     - y 2,066.8 to 2,575.9; ``pixel_clk`` at 2,336.0
    * - south
      - Metal2
      - ``scan_mode``, ``scan_enable``, ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -108,6 +108,10 @@ centres along the edge, measured from the lower left corner.
      - TopMetal1, TopMetal2
      - ``VDD``, ``VSS``
      - see Power
+
+The clock pins and the scan pins of the partitions' chains are 0.3 um wide,
+the other signal pins 0.2 um. No signal pin lies within 1 um of a clock pin
+(the nearest, 1.01 um from ``sample_clk`` and from ``pixel_clk``).
 
 Port timing
 ===========
@@ -244,7 +248,7 @@ the extracted parasitics of the final layouts. Earliest, latest and skew come
 from the flat clock report of both levels (``make clock-report``), and the
 mean arrival at the top's own registers from sign-off.
 
-.. list-table:: Clock insertion, run top-11 (ns)
+.. list-table:: Clock insertion, run signoff-9 (ns)
    :header-rows: 1
 
    * - clock
@@ -258,107 +262,111 @@ mean arrival at the top's own registers from sign-off.
    * - ``core_clk``
      - ``core_clk`` port
      - slow
-     - 2.789
-     - 3.362
-     - 0.573
-     - 2.835
+     - 3.018
+     - 3.662
+     - 0.644
+     - 3.108
      - 5.1 / 0.8
    * - ``core_clk``
      - ``core_clk`` port
      - fast
-     - 1.271
-     - 1.652
-     - 0.381
-     - 1.261
+     - 1.376
+     - 1.806
+     - 0.430
+     - 1.379
      - 5.1 / 0.8
    * - ``ctrl_clk``
      - ``core_clk`` port
      - slow
-     - 3.435
-     - 3.513
-     - 0.079
-     - 3.331
-     - with ``core_clk``, 0.8 (0.725)
+     - 3.445
+     - 3.720
+     - 0.275
+     - 3.455
+     - with ``core_clk``, 0.8 (0.702)
    * - ``ctrl_clk``
      - ``core_clk`` port
      - fast
-     - 1.517
-     - 1.582
-     - 0.065
-     - 1.449
-     - with ``core_clk``, 0.8 (0.381)
+     - 1.530
+     - 1.671
+     - 0.141
+     - 1.484
+     - with ``core_clk``, 0.8 (0.430)
    * - ``ctrl_clk``
-     - divider output
+     - clock mux output
      - slow
-     - 1.031
-     - 1.109
-     - 0.079
+     - 0.848
+     - 1.122
+     - 0.275
      -
      - 2.7 / 0.5
    * - ``ctrl_clk``
-     - divider output
+     - clock mux output
      - fast
-     - 0.462
-     - 0.527
-     - 0.065
+     - 0.393
+     - 0.534
+     - 0.141
      -
      - 2.7 / 0.5
    * - ``sample_clk``
      - ``sample_clk`` port
      - slow
-     - 1.840
-     - 2.253
-     - 0.413
-     - 2.058
+     - 1.730
+     - 2.210
+     - 0.479
+     - 2.056
      - 2.7 / 0.6
    * - ``sample_clk``
      - ``sample_clk`` port
      - fast
-     - 0.968
-     - 1.158
-     - 0.189
-     - 0.938
+     - 0.854
+     - 1.090
+     - 0.236
+     - 0.933
      - 2.7 / 0.6
    * - ``pixel_clk``
      - ``pixel_clk`` port
      - slow
-     - 0.688
+     - 0.683
      - 0.723
-     - 0.034
-     - 0.684
+     - 0.040
+     - 0.677
      - 2.7 / 0.5
    * - ``pixel_clk``
      - ``pixel_clk`` port
      - fast
-     - 0.309
-     - 0.327
-     - 0.018
-     - 0.298
+     - 0.303
+     - 0.326
+     - 0.023
+     - 0.294
      - 2.7 / 0.5
 
-The latest ``core_clk`` sink is a register of the top at both corners. The
-earliest lies in partition 1, a flop at the slow corner and an SRAM clock pin
-at the fast corner, and the partitions' flops and SRAMs arrive at most
-3.255 ns after the port at the slow corner. The core and control sinks taken
-together span 0.725 ns at the slow corner and 0.381 ns at the fast corner, so
-the 0.8 ns skew budget that they share is met at both corners (top-11). The
-mean arrival is that of the port registers in sign-off, from which the port
-budgets count. The budgets are those of the specification, Clock budgets.
+The latest ``core_clk`` sink is a register of the top at both corners
+(``u_drain/weight_op_address[8]`` at the slow corner,
+``u_weight_bank3/last_data[18]`` at the fast corner), and the earliest an SRAM
+clock pin in a partition (partition 2 at the slow corner, partition 1 at the
+fast corner). The core and control sinks taken together span 0.702 ns at the
+slow corner and 0.430 ns at the fast corner, so the 0.8 ns skew budget that
+they share is met at both corners. The top's clock feed of partition 1 has
+two more ``sg13g2_buf_8`` stages in front of its last buffer, and that of
+partition 2 one more, which the top's ECO adds to bring the partitions' early
+sinks within that budget of the top's latest registers. The mean arrival is
+that of the port registers in sign-off, from which the port budgets count.
+The budgets are those of the specification, Clock budgets.
 
 Control phase
 -------------
 
 The AXI4-Lite slave runs on ``ctrl_clk``, which the top divides from
-``core_clk`` and which reaches the control registers at 3.435 to 3.513 ns
-(slow) and 1.517 to 1.582 ns (fast) from the ``core_clk`` port. At the slow
-corner this is just after the core sinks' arrivals of 2.789 to 3.362 ns, and at
-the fast corner it is within their 1.271 to 1.652 ns (top-11). ``ctrl_phase``,
-launched by a core register, is high in each core cycle that ends on a rising
-edge of ``ctrl_clk``, so that a master on ``core_clk`` can tell which edges
-the slave samples. The AXI budgets count from the mean arrival of ``ctrl_clk``
-and ``ctrl_phase`` from that of ``core_clk``. The timing views give
-``ctrl_phase`` 4.12 ns (slow), 2.63 ns (typical) and 1.80 ns (fast) from the
-``core_clk`` port at 10 fF, rising (top-11).
+``core_clk`` and which reaches the control registers at 3.445 to 3.720 ns
+(slow) and 1.530 to 1.671 ns (fast) from the ``core_clk`` port. At the slow
+corner this overlaps the core sinks' arrivals of 3.018 to 3.662 ns and ends
+0.058 ns after them, and at the fast corner it is within their 1.376 to
+1.806 ns. ``ctrl_phase``, launched by a core register, is high in each core
+cycle that ends on a rising edge of ``ctrl_clk``, so that a master on
+``core_clk`` can tell which edges the slave samples. The AXI budgets count
+from the mean arrival of ``ctrl_clk`` and ``ctrl_phase`` from that of
+``core_clk``. The timing views give ``ctrl_phase`` 4.21 ns (slow), 2.65 ns
+(typical) and 1.80 ns (fast) from the ``core_clk`` port at 10 fF, rising.
 
 Timing views
 ============
@@ -389,10 +397,13 @@ partition clock buffers (``sg13g2_buf_8``) give it, early and late.
 
 The transitions were read at the four partitions' clock pins on the top's
 clock tree stage, with parasitics estimated from placement, and are alike at
-all four. On the top's final layout with the sign-off command's extraction the
-early and late transitions are 0.138 and 0.156 ns at the slow corner and 0.055
-and 0.061 ns at the fast corner, so the slow view takes the clock about 13 ps
-faster than the top gives it.
+all four. On the top's final layout with the sign-off command's extraction
+the transitions at the four pins are 0.144 ns falling and 0.163 ns rising at
+the slow corner and 0.058 to 0.059 ns falling and 0.065 ns rising at the fast
+corner, so the slow view takes the clock about 20 ps faster than the top
+gives it. The buffers that the top's ECO adds to the clock feeds of
+partitions 1 and 2 stand in front of the ``sg13g2_buf_8`` that drives each
+pin, which is the same at all four.
 
 ``make view-timing`` compares a few arcs of each level's views with flat
 timing of the final netlists at each corner, on the netlists and extraction
@@ -687,7 +698,7 @@ To shift, ``scan_mode``, ``scan_enable`` and ``rst_n`` are held high and every
 clock port runs at 25 MHz. The control chain shifts on ``core_clk`` through the
 clock mux.
 
-.. list-table:: Scan chains, run top-11
+.. list-table:: Scan chains, run signoff-9
    :header-rows: 1
 
    * - chain
@@ -723,9 +734,9 @@ clock mux.
 
 A simulation of the final netlists shifts a random stream through all eight
 chains at 25 MHz and measures each chain's length (``scripts/scan_shift.py``).
-All eight passed at the lengths above (top-11). Shift timing is signed off in
-``shift`` mode, with 4.205 ns of setup slack at the slow corner and 0.051 ns
-of hold slack at the fast corner (top-11).
+All eight passed at the lengths above. Shift timing is signed off in
+``shift`` mode, with 4.987 ns of setup slack at the slow corner and 0.023 ns
+of hold slack at the fast corner.
 
 Power
 =====
@@ -734,8 +745,8 @@ Power
 net's pins are 37 horizontal TopMetal2 straps, 5.0 um wide and running from
 x 8.46 um to 5,376.18 um, one every 75.6 um with the two nets alternating, and
 its share of the TopMetal1 and TopMetal2 ring and TopMetal1 straps. The
-workload draws 221.2 mW at the typical corner, of which each partition draws
-36.7 mW (top-11, partition-4).
+workload draws 210.6 mW at the typical corner, of which each partition draws
+33.7 mW on its own bench.
 
 .. list-table::
    :header-rows: 1
@@ -779,29 +790,28 @@ and 1.5% at the top. Sign-off analyses each level at the workload's power at
 the typical corner with ideal supplies at its pins (the top's TopMetal2 straps, the partition's
 TopMetal1 straps), and ``scripts/ir_sum.py`` adds the two.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop, run signoff-9
    :header-rows: 1
 
    * - level
      - ``VDD``
      - ``VSS``
      - share
-     - run
    * - ``grd_top``
-     - 0.418% (5.01 mV)
-     - 0.108% (1.29 mV)
+     - 0.936% (11.23 mV)
+     - 0.142%
      - 1.5%
-     - top-11
    * - ``grd_partition``
-     - 0.065% (0.78 mV)
-     - 0.058% (0.70 mV)
+     - 0.053% (0.63 mV)
+     - 0.052%
      - 1.5%
-     - partition-4
    * - both added
-     - 0.483%
-     - 0.166%
+     - 0.989%
+     - 0.195%
      - 3%
-     - signoff-5
+
+The top's worst ``VDD`` node lies on the Metal1 rail of the first row above
+the partitions, at y 1,995.84 um, beside a clock buffer near x 2,000 um.
 
 Any drop in the chip's grid up to the TopMetal2 straps comes on top of these
 figures.
@@ -873,7 +883,7 @@ Not checked
   metal-only fix was made with them.
 - DRC of both levels treats the SRAMs as black boxes and does not check
   density. The stricter antenna deck passes on both GDS (two gates of the top
-  at 200.7 in top-11, within its 10% margin).
+  at 200.4, within its 10% margin).
 - Current density and dynamic drop were not analysed.
 - Test mode with ``scan_enable`` low (capture) has no constraints, and no
   test patterns or fault coverage were made.

@@ -533,9 +533,9 @@ Size
 ``KERNEL_PHASES`` is 8. The plan estimated 15,000 cells for each partition
 and 18,000 for the top's own logic, about 78,000 placed cells in all. The
 first synthesis of each level gave the counts below, with ABC's buffers
-removed. The placed counts are those of the final layouts of release 1.1
-(partition-4 and top-11, run signoff-5), with the tie, tap, antenna, repair,
-clock tree and scan cells that the flow adds.
+removed. The placed counts are those of the final layouts of run signoff-9,
+with the tie, tap, antenna, repair, clock tree, scan and spare cells that the
+flow adds.
 
 .. list-table::
    :header-rows: 1
@@ -547,23 +547,24 @@ clock tree and scan cells that the flow adds.
    * - ``grd_partition``, each of 4
      - 15,000
      - 16,535
-     - 21,207
+     - 21,825
    * - ``grd_top``, own logic
      - 18,000
      - 44,807
-     - 63,301
+     - 65,171
    * - all levels
      - 78,000
      - 110,947
-     - 148,129
+     - 152,471
 
-The partitions alone hold 84,800 placed cells, so no depth of the kernel
+The partitions alone hold 87,300 placed cells, so no depth of the kernel
 tables brings the whole near 78,000. The tables are registers in the control
 domain, and each step of ``KERNEL_PHASES`` adds 64 flops with their read
 multiplexers, so the smallest allowed depth comes nearest. The top's own logic
 is larger than planned mainly because of the two CORDIC pipelines of the
 trajectory generator, the 32-entry pixel FIFO and the register file. The
-planned size is therefore corrected to about 148,000 placed cells.
+planned size is therefore corrected to about 152,000 placed cells, spare
+cells included.
 
 Partition outline
 -----------------
@@ -729,7 +730,7 @@ scan chain, and the scan checks leave it out by its name and its tied clock.
 Cells are named ``spare_rROW_cCOLUMN_KIND``, and the placed checks of both
 levels hold the number of each kind.
 
-The figures are those of the layouts of release 1.2 (run signoff-6).
+The figures are those of the layouts of run signoff-9.
 The groups are added after global placement, one in each cell of a square
 grid of 140 um over the core, at the cell's centre or at the nearest free spot
 within 50 um of it. A register then lies within 99 um (140 um divided by the
@@ -760,8 +761,8 @@ partition, and 10 um on each side of the sample trunk's row.
      - 130
      - 1,040
      - 390
-     - 98 um (7,538 registers)
-     - 97 um (488 registers)
+     - 98 um (7,619 registers)
+     - 97 um (407 registers)
 
 The spare cells are about 2% of the partition's placed cells and 1.6% of the
 top's. The partition's share is the larger because its grid covers the empty

@@ -371,6 +371,16 @@ from its clock tree and are estimates.
      - not judged
      - see record
      - `top-15 <top-15.rst>`_
+   * - signoff-9
+     - 4176422
+     - ``make signoff`` from an empty ``build/`` with the ECO of 8735b41 and the recipe order of 2e3f4e1: both levels SIGNOFF PASS (29 and 30 checks), every project script passes (clock report 0.644 ns, window 0.702 ns; hand-off pass); the databases equal signoff-8's and top-15's
+     - +0.095
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 1,095,132
+     - `signoff-9 <signoff-9.rst>`_
 
 Records without a row: `flat-1 <flat-1.rst>`_ and `flat-2 <flat-2.rst>`_
 (flat timing and clock reports across both levels), `scan-1 <scan-1.rst>`_.

@@ -33,9 +33,11 @@ beside the top's sign-off run.
      - ``SIGNOFF FAIL grd_top (not signed off): 25 passed; failed: lvs,
        electrical, levels; open: drc, clocks``, 8,600 s. Setup +0.095 ns,
        hold +0.023 ns; coverage 99.6% of lines and 98.9% of branches, mutants
-       28 of 30 and 20 of 20. Its power (75.6 mW) and IR drop (0.940%) left
-       the partitions out, for the cause of the LVS error below, and are not
-       figures of this layout
+       28 of 30 and 20 of 20. Its power (75.6 mW) left the partitions out,
+       for the cause of the LVS error below, and is not a figure of this
+       layout. Its IR drop (0.940% VDD, 0.142% VSS) is: signoff-9, on the
+       same layout with the ECO of 8735b41 and the partitions counted, reads
+       0.936% and 0.142%
    * - ``signoff run --only lvs`` on ``grd_top``, after the partition's run
      - ``PASS lvs``, 15:41 to 16:00 UTC, same layout
    * - project scripts beside the sign-off runs, one after the other
@@ -44,7 +46,7 @@ beside the top's sign-off run.
        of 8 (202 s); four-state pass (129 s); stop-restart 3 of 3 seeds
        (1,398 s); GDS structures pass (22 s)
    * - after both sign-off runs
-     - IR sum pass, on the top's drop that left the partitions out; hand-off
+     - IR sum pass (0.992% VDD, 0.195% VSS); hand-off
        ``HANDOFF FAIL`` (191 s), because the top's sign-off run failed
    * - ``make signoff`` in all
      - 14:49:42 to 17:16:21, 2 h 26 min 39 s, exit status 2
@@ -66,7 +68,7 @@ gave::
             error inside/grd_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
 
 The levels check failed for the same cause (``grd_partition: no run of its
-own has judged this GDS``), and the power and IR checks counted no partition.
+own has judged this GDS``), and the power check counted no partition.
 Run again with ``--only lvs`` after the partition's run had passed, on the same
 layout, LVS passed. Commit 2e3f4e1 runs the top's sign-off after the
 partition's again, with the layout scripts still beside both.

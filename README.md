@@ -23,40 +23,40 @@ Releases are named by commit; release 1.2's notes are below.
 
 ## Targets and results
 
-Figures come from the run that the run column names: signoff-8, one `make
-signoff` of commit de561f3 from an empty `build/`, or signoff-7, the same of
-commit 074c745, where signoff-8's top run gave no figure. Top-15 is a
-development build of the ECO on signoff-8's layout.
+Figures come from run signoff-9, one `make signoff` from an empty `build/`
+of commit 4176422, whose flow files are those of commit 8e541ff (record
+signoff-9).
 
 | target | goal | measured | run | commit |
 |---|---|---|---|---|
-| core cycles per sample entry taken by the kernel unit with the next entry waiting (`workload`, mean over eight entries) | at most 4 | 4.000 | signoff-7 bench | 074c745 |
-| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | signoff-7 bench | 074c745 |
-| RTL line and branch coverage, top's bench | 90% | 99.6%, 98.9% | signoff-7 | 074c745 |
-| RTL line and branch coverage, partition's bench | 90% | 100%, 100% | signoff-8 | de561f3 |
-| mutants caught, all and control, top's draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivor 6 and mutant 16 proved equal (`make proofs`) | signoff-7 | 074c745 |
-| mutants caught, all and control, partition's draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-8 | de561f3 |
-| placed cells, all levels | about 78,000 (plan) | 152,293 (4 x 21,825 and 64,993 at the top), spare and tie cells included | signoff-6 | 9c665be |
-| spare cells, both levels | every register within about 100 um | 56 groups a partition, 130 at the top; 98.6 um at most outside the keep-outs | signoff-7 | 074c745 |
-| `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks | signoff-8 | de561f3 |
-| `grd_partition` setup and hold | at least 0 | +0.457 ns, +0.030 ns | signoff-8 | de561f3 |
-| `grd_partition` static IR drop | at most 1.5% | 0.053% | signoff-8 | de561f3 |
-| `grd_top` sign-off, both modes | SIGNOFF PASS | **SIGNOFF FAIL**: divider port skew in shift 1.274 ns against 1.2, slew 2.538 ns against 2.507 at one partition output's loads, LVS and levels from the recipe's order, DRC killed; in signoff/pending | signoff-8 | de561f3 |
-| `grd_top` setup and hold | at least 0 | +0.095 ns, +0.023 ns | signoff-8 | de561f3 |
-| static IR drop of both levels added | at most 3% | 0.491% VDD, 0.245% VSS | signoff-7 | 074c745 |
-| power on the workload, typical corner | report | 211.2 mW (partitions 33.7 mW each, from their own bench) | signoff-7 | 074c745 |
-| flat timing, both levels, both modes, slow and fast | at least 0 | setup +0.157 ns, hold +0.027 ns, recovery +3.851 ns, removal +0.258 ns | signoff-8 | de561f3 |
-| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | 3.641 ns, **0.853 ns**; 0.644 ns on top-15 | signoff-8 | de561f3 |
-| `core_clk` and `ctrl_clk` flops together, slow | 0.8 ns | **0.853 ns** (0.523 ns fast); 0.702 ns on top-15 | signoff-8 | de561f3 |
-| `ctrl_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 1.122 ns, 0.275 ns from the clock mux; 3.346 to 3.621 ns from `core_clk` | signoff-8 | de561f3 |
-| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | 2.210 ns, 0.479 ns | signoff-8 | de561f3 |
-| `pixel_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 0.723 ns, 0.040 ns | signoff-8 | de561f3 |
-| strict antenna deck, both GDS | none over 220 | pass, 2 gates between 200 and 220 | signoff-8 | de561f3 |
-| one definition of each kit cell in both GDS | every structure once | `GDS-STRUCTURES PASS`, both levels | signoff-8 | de561f3 |
-| scan chains shifted at 25 MHz, final netlists | 8 of 8 | 8 of 8 | signoff-8 | de561f3 |
-| control outputs known after reset (Icarus), final netlists | all | all | signoff-8 | de561f3 |
-| stop-restart on the final netlists, 3 seeds | pass | 3 of 3 | signoff-8 | de561f3 |
-| hand-off set and stand-alone SDCs | checked | `HANDOFF FAIL`, only because the top's sign-off run says FAIL | signoff-7 | 074c745 |
+| core cycles per sample entry taken by the kernel unit with the next entry waiting (`workload`, mean over eight entries) | at most 4 | 4.000 | signoff-9 bench | 4176422 |
+| field to `pix_last` (`workload`) | at most 55.5 us | 54.603 us | signoff-9 bench | 4176422 |
+| RTL line and branch coverage, top's bench | 90% | 99.6%, 98.9% | signoff-9 | 4176422 |
+| RTL line and branch coverage, partition's bench | 90% | 100%, 100% | signoff-9 | 4176422 |
+| mutants caught, all and control, top's draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; survivor 6 and mutant 16 proved equal (`make proofs`) | signoff-9 | 4176422 |
+| mutants caught, all and control, partition's draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-9 | 4176422 |
+| placed cells, all levels | about 78,000 (plan) | 152,471 (4 x 21,825 and 65,171 at the top), spare and tie cells included | signoff-9 | 4176422 |
+| spare cells, both levels | every register within about 100 um | 56 groups a partition, 130 at the top; 98.1 um at most outside the keep-outs | signoff-9 | 4176422 |
+| `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks | signoff-9 | 4176422 |
+| `grd_partition` setup and hold | at least 0 | +0.457 ns, +0.030 ns | signoff-9 | 4176422 |
+| `grd_partition` static IR drop | at most 1.5% | 0.053% | signoff-9 | 4176422 |
+| `grd_top` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` not run | signoff-9 | 4176422 |
+| `grd_top` setup and hold | at least 0 | +0.095 ns, +0.023 ns | signoff-9 | 4176422 |
+| `grd_top` static IR drop | at most 1.5% | 0.936% VDD, 0.142% VSS | signoff-9 | 4176422 |
+| static IR drop of both levels added | at most 3% | 0.989% VDD, 0.195% VSS | signoff-9 | 4176422 |
+| power on the workload, typical corner | report | 210.6 mW (partitions 33.7 mW each, from their own bench) | signoff-9 | 4176422 |
+| flat timing, both levels, both modes, slow and fast | at least 0 | setup +0.157 ns, hold +0.027 ns, recovery +3.941 ns, removal +0.258 ns | signoff-9 | 4176422 |
+| `core_clk` insertion and skew, slow | 5.1 ns, 0.8 ns | 3.641 ns, 0.644 ns | signoff-9 | 4176422 |
+| `core_clk` and `ctrl_clk` flops together, slow | 0.8 ns | 0.702 ns (0.430 ns fast) | signoff-9 | 4176422 |
+| `ctrl_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 1.122 ns, 0.275 ns from the clock mux; 3.445 to 3.720 ns from `core_clk` | signoff-9 | 4176422 |
+| `sample_clk` insertion and skew, slow | 2.7 ns, 0.6 ns | 2.210 ns, 0.479 ns | signoff-9 | 4176422 |
+| `pixel_clk` insertion and skew, slow | 2.7 ns, 0.5 ns | 0.723 ns, 0.040 ns | signoff-9 | 4176422 |
+| strict antenna deck, both GDS | none over 220 | pass, 2 gates between 200 and 220 | signoff-9 | 4176422 |
+| one definition of each kit cell in both GDS | every structure once | `GDS-STRUCTURES PASS`, both levels | signoff-9 | 4176422 |
+| scan chains shifted at 25 MHz, final netlists | 8 of 8 | 8 of 8 | signoff-9 | 4176422 |
+| control outputs known after reset (Icarus), final netlists | all | all | signoff-9 | 4176422 |
+| stop-restart on the final netlists, 3 seeds | pass | 3 of 3 | signoff-9 | 4176422 |
+| hand-off set and stand-alone SDCs | checked | `HANDOFF PASS` | signoff-9 | 4176422 |
 
 The planned size did not hold. The partitions alone place 87,300 cells, so
 `KERNEL_PHASES` is set to 8, the value that comes nearest, and the
@@ -64,36 +64,17 @@ specification's size section gives the corrected plan.
 
 ## Status
 
-The design is not signed off. Release 1.2 (run signoff-6 of commit 9c665be)
-is still the latest release, and its notes are below.
-
-Run signoff-8, one `make signoff` of commit de561f3 from an empty `build/`,
-gave `SIGNOFF PASS` for `grd_partition` (29 checks, and 30 with
-`--release`). The top's run did not pass, and signoff/pending lists what it
-missed, each item with a fix on main that no clean `make signoff` has run
-yet:
-
-- the divider's port skew in shift mode, 1.274 ns against 1.2: the ECO now
-  puts two `sg13g2_buf_1` in front of the divider's clock pin (commit
-  8735b41);
-- the slew at the loads of one partition output, 2.538 ns against 2.507:
-  the ECO now buffers partition outputs over the limits (commit 8735b41);
-- LVS gave ERROR and the levels check failed, because the recipe ran the
-  top's sign-off beside the partition's and the top read the partition's
-  report before it existed; on the same layout afterwards LVS passes, and the
-  recipe runs the top after the partition again (commit 2e3f4e1). For the
-  same cause that run's top power and IR figures leave the partitions out;
-- DRC was not judged: for the same cause it checked the partitions flat,
-  not as black boxes, and one deck ran out of memory after 8,584 s;
-- the clock report's core clock skew, 0.853 ns against 0.8: the ECO now
-  lengthens the clock feeds of partitions 1 and 2 (commit 8735b41).
-
-On development build top-15, signoff-8's routed layout with the ECO of commit
-8735b41, the clock report passes with 0.644 ns of core clock skew and
-0.702 ns for the core and control flops together at the slow corner, flat
-timing passes, and the sign-off command's parasitics, slack, clocks,
-electrical and corners checks pass, with the divider's port skew at 1.178 ns
-(record top-15). Nothing else ran on it.
+Both levels are signed off. Run signoff-9, one `make signoff` from an empty
+`build/` of commit 4176422, gave `SIGNOFF PASS grd_partition: 29 passed` and
+`SIGNOFF PASS grd_top: 30 passed` in both modes, and every project script
+passed: IR sum, flat timing, the clock report, scan shift, four-state,
+stop-restart, GDS structures, the strict antenna deck and the hand-off check.
+signoff/pending is empty. The partition's `signoff run --release` on that
+layout passes (`SIGNOFF PASS grd_partition: 30 passed`); the top's has not run, so no release has been cut
+from signoff-9, and release 1.2 (run signoff-6 of commit 9c665be) is still
+the latest release, with its notes below. The ECO blocks that signoff-9's
+layout needed are part of the flow that `make signoff` runs; the tree holds
+no ECO script or metal patch outside it.
 
 Closed in release 1.2, since release 1.1:
 
@@ -117,7 +98,7 @@ Closed in release 1.2, since release 1.1:
 Known weaknesses, none of them a failed check:
 
 - Hold has 0.030 ns inside the partitions at their sign-off and 0.027 ns in
-  flat timing at the fast corner of shift mode (signoff-8).
+  flat timing at the fast corner of shift mode (signoff-9).
 - The top is built on the partition's views from before its ECO, which differ
   from the hand-off views by a few picoseconds.
 - DRC of both levels leaves the SRAMs as black boxes and does not check
@@ -159,14 +140,19 @@ Known weaknesses, none of them a failed check:
 - The timing views are scalar in the transition at each input. The
   partition's views take the clock transition of the top's partition clock
   buffers at its clock tree stage (0.126/0.143 ns at the slow corner, about
-  13 ps under the 0.138/0.156 ns that the final layout gives) and ideal data
+  20 ps under the 0.144/0.163 ns that the final layout of signoff-9 gives)
+  and ideal data
   inputs, and their arcs were compared with flat timing at a few pins only
   (integration reference, Timing views). The fast views pair standard cells
   at -40 C with the SRAM's only fast model at -55 C and are marked as
   estimates.
 - The divider's port skew in `shift` and the core and control window leave
-  little margin, and each buffer at the divider moves both by about 0.10 ns
-  at the slow corner: on top-15 the window keeps 0.098 ns.
+  little margin: 0.022 ns and 0.098 ns at the slow corner in signoff-9, and
+  each buffer at the divider moves both by about 0.10 ns.
+- The top's static drop on `VDD`, 0.936% in signoff-9 against 0.438% in
+  signoff-7, peaks on the Metal1 rail of the first row above the partitions
+  (y 1,995.84 um), at a clock buffer; its cause was not traced. It is within
+  the top's 1.5% share (record signoff-9).
 - The top's latest core registers sit behind three repeaters that the flow's
   clock net repair put on long branches of the tree (record top-15). The ECO
   makes room for them by delaying the earliest partitions' clocks rather
@@ -289,13 +275,15 @@ stop-restart and GDS structure scripts on the final layouts and netlists, and
 beside them the strict antenna deck on both GDS. The IR sum and the hand-off
 set, which read both reports, come last. It writes `build/signoff/summary.txt` with each step's
 result and duration, logs the start and duration of every flow stage, and
-fails if any step fails. In signoff-6 it took 3 h 25 min 30 s from its log's time stamps: the partition's
-flow 21 min, the top's 80 min, the partition's sign-off 12 min, the top's 67
-min and the scripts after them 27 min, with the strict antenna deck (about 21
-min) beside the sign-off runs (record signoff-6). Every result goes
+fails if any step fails. In signoff-9 it took 1 h 56 min 49 s after the
+flows (the partition's 33 min, the top's 1 h 59 min, partly side by side): the
+partition's sign-off 16 min, then the top's 98 min (DRC 5,871 of its
+5,886 s), with the scripts (40 min) and the strict antenna deck (37 min)
+beside them, and the IR sum and hand-off check 3 min at the end (record
+signoff-9). Every result goes
 into `build/`, and a stage runs again only when the content of its inputs
 changes, wherever the checkout lies; at fixed thread counts the flow gives
-the same databases bit for bit (records signoff-2 and signoff-6).
+the same databases bit for bit (records signoff-2, signoff-6 and signoff-9).
 
 Open items of the sign-off command and of the project's scripts are listed in
 `signoff/pending`, one a line, with the figure that misses.
