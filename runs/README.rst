@@ -373,7 +373,7 @@ from its clock tree and are estimates.
      - `top-15 <top-15.rst>`_
    * - signoff-9
      - 4176422
-     - ``make signoff`` from an empty ``build/`` with the ECO of 8735b41 and the recipe order of 2e3f4e1: both levels SIGNOFF PASS (29 and 30 checks), every project script passes (clock report 0.644 ns, window 0.702 ns; hand-off pass); the databases equal signoff-8's and top-15's
+     - ``make signoff`` from an empty ``build/`` with the ECO of 8735b41 and the recipe order of 2e3f4e1: both levels SIGNOFF PASS (29 and 30 checks), release runs pass (release 1.3), every project script passes (clock report 0.644 ns, window 0.702 ns; hand-off pass); the databases equal signoff-8's and top-15's
      - +0.095
      - 0
      - +0.023

@@ -19,7 +19,7 @@ The specification, the interface description, the integration reference and
 the review table are in `doc/`. The runs behind every figure are in `runs/`.
 The RTL was frozen at commit 5510d14, and commit 732ac35 changed the top's
 RTL after the freeze for a failing bench case (specification, RTL freeze).
-Releases are named by commit; release 1.2's notes are below.
+Releases are named by commit; release 1.3's notes are below.
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ signoff-9).
 | `grd_partition` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 checks | signoff-9 | 4176422 |
 | `grd_partition` setup and hold | at least 0 | +0.457 ns, +0.030 ns | signoff-9 | 4176422 |
 | `grd_partition` static IR drop | at most 1.5% | 0.053% | signoff-9 | 4176422 |
-| `grd_top` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` not run | signoff-9 | 4176422 |
+| `grd_top` sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` 31 checks | signoff-9 | 4176422 |
 | `grd_top` setup and hold | at least 0 | +0.095 ns, +0.023 ns | signoff-9 | 4176422 |
 | `grd_top` static IR drop | at most 1.5% | 0.936% VDD, 0.142% VSS | signoff-9 | 4176422 |
 | static IR drop of both levels added | at most 3% | 0.989% VDD, 0.195% VSS | signoff-9 | 4176422 |
@@ -69,31 +69,11 @@ Both levels are signed off. Run signoff-9, one `make signoff` from an empty
 `SIGNOFF PASS grd_top: 30 passed` in both modes, and every project script
 passed: IR sum, flat timing, the clock report, scan shift, four-state,
 stop-restart, GDS structures, the strict antenna deck and the hand-off check.
-signoff/pending is empty. The partition's `signoff run --release` on that
-layout passes (`SIGNOFF PASS grd_partition: 30 passed`); the top's has not run, so no release has been cut
-from signoff-9, and release 1.2 (run signoff-6 of commit 9c665be) is still
-the latest release, with its notes below. The ECO blocks that signoff-9's
-layout needed are part of the flow that `make signoff` runs; the tree holds
-no ECO script or metal patch outside it.
-
-Closed in release 1.2, since release 1.1:
-
-- Both levels carry spare cells in their base layers, 56 groups in each
-  partition and 130 at the top, for metal-only fixes (specification, Spare
-  cells; pictures `runs/grd_partition_spares.png` and
-  `runs/grd_top_spares.png`).
-- Each level's slow, typical and fast views are written with the sign-off
-  command's extraction at that corner, and the partition's clock pin takes
-  the transition of the top's partition clock buffer instead of an ideal
-  edge. The top was built on those views (integration reference, Timing
-  views).
-- Both levels' LEF abstracts carry the antenna figures of their pins, and the
-  top's own antenna check now judges the partition inputs.
-- The top's GDS defines each standard cell and the SRAM once, and the
-  partitions refer to the kit's cells (`make gds-structures`).
-- The partition is signed off on its own bench at its pins, which catches all
-  30 of its draw's mutants, survivors 4 and 91 among them. Top mutant 16 is
-  proved equal in functional mode by `make proofs`.
+signoff/pending is empty. `signoff run --release` on the same layouts
+passes at both levels, and release 1.3, whose notes are below, is cut from
+this run. The ECO blocks that signoff-9's layout needed are part of the flow
+that `make signoff` runs; the tree holds no ECO script or metal patch outside
+it.
 
 Known weaknesses, none of them a failed check:
 
@@ -167,15 +147,48 @@ Known weaknesses, none of them a failed check:
   No check at the ports confirms that the stop fell on E - 3, so a change of
   the deflection pipeline's depth would move the case without failing it.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the commit that carries these notes. Its flow, design and
-bench files are those of commit 9c665be, which signoff-6 built; later commits
-change only documents, records, the floorplan check's count of scan flops
-(which `make signoff` does not run), CI and the view comparison targets. A
+Release 1.3 is the commit that carries these notes. Its flow, design and
+bench files are those of commit 8e541ff, which signoff-9 built from commit
+4176422; later commits change only documents, records and signoff/pending. A
 release runs `signoff run --release` on each level after `make signoff`, on
 the same layouts, since the command compares its figures with the record
 that `--record` wrote and refuses both flags in one run.
+
+- Runs behind it: signoff-9 (`make signoff` from an empty `build/`, 1 h 56
+  min 49 s after the flows of both levels, which took 2 h 23 min), with
+  `signoff run --release` on both levels (`SIGNOFF PASS grd_partition: 30
+  passed`, `SIGNOFF PASS grd_top: 31 passed`).
+- Changes from release 1.2: the sample FIFO takes no write until the sample
+  domain is seen ready (commit 732ac35, after the RTL freeze), so a sample
+  soft reset with `sample_clk` stopped or slow aborts the field and the next
+  one is exact, with the bench's `reset_sample` cases for it; the kernel
+  unit's throughput figure from the bench; the control clock split into
+  taps beside the clock mux; the top's ECO buffers the divider's clock pin,
+  lengthens the clock feeds of partitions 1 and 2 and buffers partition
+  outputs over their limits; the pin placer keeps the tracks beside the
+  clock pins free; and `make signoff` runs the layout scripts beside the
+  sign-off runs. The core and control flops now meet their shared 0.8 ns
+  skew budget (0.702 ns at the slow corner, 1.268 ns in release 1.2), so
+  every project script passes. Both levels' layouts changed.
+- Hand-off set (`make handoff`, `build/handoff/`): as in release 1.2, for
+  `grd_partition` and `grd_top`, GDS, LEF abstract with antenna figures,
+  Liberty at the slow, typical and fast corners (each written with one corner
+  loaded and that corner's extraction), the final netlist with scan, spare
+  cells and antenna diodes, SPEF, and stand-alone SDCs of `func` and `shift`
+  whose port budgets name their reference register. `MANIFEST.rst` lists
+  every file with its SHA-256, the commit, the runs and the models behind
+  each view. `doc/integration.rst` is the chip team's reference, with
+  signoff-9's figures.
+- Known weaknesses: as listed under Status.
+
+## Release 1.2
+
+Release 1.2 is commit 4422534, the first that carries these notes. Its
+flow, design and bench files are those of commit 9c665be, which signoff-6 built; later commits
+change only documents, records, the floorplan check's count of scan flops
+(which `make signoff` does not run), CI and the view comparison targets.
 
 - Runs behind it: signoff-6 (`make signoff` of 9c665be from an empty
   `build/`, partition-5 and top-12, 3 h 25 min 30 s: the flow of both levels 1 h 41 min, the top's sign-off 67 min), with `signoff run --release`
