@@ -401,7 +401,9 @@ all four. On the top's final layout with the sign-off command's extraction
 the transitions at the four pins are 0.144 ns falling and 0.163 ns rising at
 the slow corner and 0.058 to 0.059 ns falling and 0.065 ns rising at the fast
 corner, so the slow view takes the clock about 20 ps faster than the top
-gives it. The buffers that the top's ECO adds to the clock feeds of
+gives it. These transitions were read in one OpenSTA session a corner on the
+final netlist and extraction of signoff-9, with an ideal clock of 10 ns at the
+``core_clk`` port driven by ``sg13g2_buf_4``; no project script makes them. The buffers that the top's ECO adds to the clock feeds of
 partitions 1 and 2 stand in front of the ``sg13g2_buf_8`` that drives each
 pin, which is the same at all four.
 
