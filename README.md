@@ -274,8 +274,8 @@ through placement with the project's floorplan and placed checks (spare cells
 included) and the cases each must reject; the top through placement, whose
 report holds its spare count; `signoff run --early` on both levels; and the
 scan shift and four-state simulations of the placed netlists. `.ci/run` on
-a clean clone of commit 074c745 with an empty `HOME` passed 19 of 19 steps in
-3,329 s, beside the top's flow of signoff-7 on the same machine.
+a clean clone of commit 8638ae7 (release 1.3) with an empty `HOME` passed 19
+of 19 steps in 2,271 s, with nothing else running on the machine.
 
 `make signoff` builds the partition (synthesis to GDS, then an ECO on the
 routed layout and the hand-off views, one corner a session) and the top on
